@@ -233,13 +233,19 @@ opposite rails are then 28 um apart.
      - 24.2 + 50 j, j = 0 to 4
      - 80
    * - VSS
-     - 38.86 + 50 i, i = 0 to 14
+     - 13.86 + 50 i, i = 0 to 15
      - 49.2 + 50 j, j = 0 to 4
-     - 75
+     - 80
 
 For the drop analysis each bump is modelled as points along its M9 strap
 across the 16 um pad (y +- 8 um), because a single point per bump reads about
 twice the drop.
+
+The VSS columns start at the first VSS strap, 13.86 um from the west edge,
+so that both rails have sixteen columns. An earlier map started them at
+38.86 um: its last column stood 56 um from the east edge, and top run main
+read 2.72% of VSS drop at the LLR buffer SRAM on the east edge (784, 102),
+45 um from the nearest VSS bump (runs: second pass).
 
 Clock trees
 -----------

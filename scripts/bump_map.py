@@ -9,7 +9,7 @@ POINTS_PER_PAD = 5
 # rail: (first x, count in x, first y, count in y), pitch 50 um both ways
 RAILS = {
     "VDD": (26.36, 16, 24.2, 5),
-    "VSS": (38.86, 15, 49.2, 5),
+    "VSS": (13.86, 16, 49.2, 5),
 }
 PITCH = 50.0
 

@@ -145,6 +145,8 @@ proc ::top_clock::plan {} {
     utl::error FLW 961 "expected four engine clock pins, found [llength $engine_pins]"
   }
 
+  gates_to_registers
+
   # Sinks left on the port's net: register clock pins and clock-gate inputs
   set groups {}
   foreach iterm [$port_net getITerms] {
@@ -179,12 +181,15 @@ proc ::top_clock::plan {} {
   set north_y [expr {$top - 14.0}]
   set landing [add_node ctree_riser_1 $spine_master $channel_x [expr {$row_top + 4.0}] $riser]
   set north_spine_y $north_y
+  # The north strip holds the collector's queues and the configuration banks, some 40 clock gates: at
+  # 150 um a node drove 22 taps (50 fF, 80 ps a hop), so the north spine has a node every 75 um.
+  set north_step [expr {$spine_step / 2.0}]
   set west {}
-  for {set x [expr {$channel_x - $spine_step}]} {$x > $left + 10.0} {set x [expr {$x - $spine_step}]} {
+  for {set x [expr {$channel_x - $north_step}]} {$x > $left + 10.0} {set x [expr {$x - $north_step}]} {
     lappend west [list $x $north_spine_y]
   }
   set east {}
-  for {set x [expr {$channel_x + $spine_step}]} {$x < $east_x} {set x [expr {$x + $spine_step}]} {
+  for {set x [expr {$channel_x + $north_step}]} {$x < $east_x} {set x [expr {$x + $north_step}]} {
     lappend east [list $x $north_spine_y]
   }
   set middle [add_node ctree_north_mid $spine_master $channel_x $north_spine_y $landing]
@@ -252,6 +257,41 @@ proc ::top_clock::plan {} {
   puts [format "top clock: %d spine nodes, %d taps, %d engine taps, %d nets for the tree builder" \
     [llength $nodes] [llength $taps] [llength $engine_taps] [llength $clk_nets]]
   return $clk_nets
+}
+
+# Each clock gate moves to the centroid of the registers it drives. Placement leaves a gate between its
+# enable logic and its registers, and the tree builder then moves it to its registers: in run main, gate
+# _85858_ went from the east end (601, 229) to the north strip (302, 249) after its tap had been hung on
+# the east end's spine, and its 356 registers were the latest group (938 ps). Moving the gate first puts
+# its tap on the right spine node; the enable net is repaired after the tree.
+proc ::top_clock::gates_to_registers {} {
+  set moved 0
+  foreach gate [instances_of ICG*] {
+    set out [[$gate findITerm GCLK] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [iterm_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set box [$gate getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    $gate setLocation [expr {[ord::microns_to_dbu [mean $xs]] - $width / 2}] \
+      [expr {[ord::microns_to_dbu [mean $ys]] - $height / 2}]
+    $gate setPlacementStatus PLACED
+    incr moved
+  }
+  puts "top clock: $moved clock gates moved to their registers"
 }
 
 # Register, SRAM and engine clock pins below a net, through buffers, inverters and clock gates
@@ -354,6 +394,7 @@ proc ::top_clock::balance {engine_latency} {
       lappend groups [list $name $registers 0.0 [list $name A]]
     }
   }
+
   if {!([info exists skip_engines] && $skip_engines)} {
     foreach tap $engine_taps {
       lassign $tap name pin

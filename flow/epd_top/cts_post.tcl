@@ -10,6 +10,12 @@ global_connect
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Clock gates moved to their registers leave long enable nets, and nothing
+# repairs the design after the tree at the top (global route skips its
+# repair): run main reached sign-off with 275 pins over the slew limit.
+estimate_parasitics -placement
+repair_design_helper
+
 # Port budgets follow the clock arrival once the tree exists: read the SDC
 # again with the tree built, then repair setup and hold.
 widen_hold_repair
