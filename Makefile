@@ -99,7 +99,9 @@ ENGINE_VIEWS = $(ENGINE_RESULTS)/epd_engine.lef $(foreach corner,$(ABSTRACT_CORN
 .PHONY: abstract abstract-epd_engine
 abstract: abstract-epd_engine
 abstract-epd_engine:
-	$(MAKE) --no-print-directory $(abstract_needs_$(ABSTRACT_STAGE))-epd_engine FLOW_VARIANT=$(ENGINE_VARIANT) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
+	# An ECO variant holds only its final database, which the ECO wrote: ORFS would rebuild it from synthesis.
+	if [ ! -f $(ENGINE_RESULTS)/eco_from ]; then \
+		$(MAKE) --no-print-directory $(abstract_needs_$(ABSTRACT_STAGE))-epd_engine FLOW_VARIANT=$(ENGINE_VARIANT) ABSTRACT_STAGE=$(ABSTRACT_STAGE); fi
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ENGINE_VARIANT) ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(ENGINE_VIEWS)
 
 $(ENGINE_VIEWS) &: $(ENGINE_RESULTS)/$(ABSTRACT_STAGE).odb $(ENGINE_RESULTS)/$(ABSTRACT_STAGE).sdc
@@ -135,13 +137,15 @@ eco-%: $(CELL_LIST)
 		ECO_SDC=$(CURDIR)/build/$*/results/asap7/$*/$(ECO_FROM)/6_final.sdc \
 		ECO_SPEF_DIR=$(CURDIR)/build/signoff/$*/parasitics
 	@$(call orfs,$*) do-6_report do-gds
+	echo $(ECO_FROM) > $(call results,$*)/eco_from
 
 # Floorplan and scan check of a placed level
 # CHECK_STAGE picks the database, 3_place by default; 2_floorplan works before placement.
 CHECK_STAGE ?= 3_place
 
 check-floorplan-%: $(CELL_LIST)
-	@$(call orfs,$*) $(call results,$*)/$(CHECK_STAGE).odb vars
+	@if [ -f $(call results,$*)/eco_from ]; then $(call orfs,$*) vars; \
+	else $(call orfs,$*) $(call results,$*)/$(CHECK_STAGE).odb vars; fi
 	openroad -python -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.py \
 		--level $* \
 		--odb $(call results,$*)/$(CHECK_STAGE).odb \
@@ -185,20 +189,30 @@ ci: $(addprefix ci-signoff-,$(LEVELS)) xcheck cells-report-epd_engine cells-repo
 # Sign-off of both levels
 # Rebuilds each level to GDS from a clean checkout, runs the command at both
 # levels and then the project's own checks on signoff's netlists and
-# parasitics. It takes hours and stays out of CI; ORFS's steps are serial, so
-# KEEP_GOING lets the checks run after a failed level.
-.PHONY: signoff signoff-epd_engine signoff-epd_top own-checks views
-signoff-epd_engine: finish-epd_engine
-	signoff run signoff/epd_engine.toml -D variant=$(FLOW_VARIANT)
+# parasitics. It takes hours and stays out of CI.
+# Each level is routed as ROUTED_VARIANT, signed off once for the extracted
+# parasitics that its ECO reads, repaired as ECO_VARIANT and signed off again.
+# The first run's verdict does not stop the chain; the second's is the level's.
+# The top is built on the engine's ECO variant.
+ROUTED_VARIANT ?= main
+ECO_VARIANT ?= eco
+signoff_vars_epd_engine = -D variant=$(1)
+signoff_vars_epd_top = -D variant=$(1) -D engine_variant=$(ECO_VARIANT)
 
-signoff-epd_top: finish-epd_top
-	signoff run signoff/epd_top.toml -D variant=$(FLOW_VARIANT) -D engine_variant=$(ENGINE_VARIANT)
+.PHONY: signoff own-checks views
+signoff-epd_top: signoff-epd_engine
+
+signoff-%:
+	$(MAKE) --no-print-directory finish-$* FLOW_VARIANT=$(ROUTED_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT)
+	signoff run signoff/$*.toml $(call signoff_vars_$*,$(ROUTED_VARIANT)) || true
+	$(MAKE) --no-print-directory eco-$* FLOW_VARIANT=$(ECO_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT) ECO_FROM=$(ROUTED_VARIANT)
+	signoff run signoff/$*.toml $(call signoff_vars_$*,$(ECO_VARIANT))
 
 own-checks: xcheck scan-shift flat-timing clock-tree cells-report-epd_engine cells-report-epd_top
 	$(MAKE) --no-print-directory check-floorplan-epd_engine check-floorplan-epd_top CHECK_STAGE=6_final
 
 signoff: signoff-epd_engine signoff-epd_top
-	$(MAKE) --no-print-directory own-checks views
+	$(MAKE) --no-print-directory own-checks views FLOW_VARIANT=$(ECO_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT)
 
 # Hand-off views
 # GDS, netlist, SPEF and SDC of each level as signed off, the engine's LEF and

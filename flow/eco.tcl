@@ -1,7 +1,7 @@
 # Timing ECO on a routed level (run by ORFS's "run" target as the first stage of an ECO variant)
 #
 # Reads ECO_SOURCE (the routed 6_final.odb of the run being fixed) with sign-off's extracted parasitics of
-# each corner (ECO_SPEF_DIR/SS.spef and FF.spef), repairs setup and hold on them, re-places only what
+# each corner (ECO_SPEF_DIR/SS.spef and FF.spef), repairs slew, setup and hold on them, re-places only what
 # changed, destroys the wiring of every net whose pins changed or moved, routes those nets incrementally,
 # refills and writes 6_1_fill.odb and .sdc of this variant, from which ORFS writes the final report, the
 # final database and the GDS (do-6_report do-gds).
@@ -38,6 +38,14 @@ report_tns -digits 4
 remove_fillers
 set before [eco_snapshot]
 global_route -start_incremental
+if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
+  source $::env(ECO_PRE_TCL)
+}
+
+# Slew and long nets first: the top reached its first sign-off with 275 pins over the slew limit, on nets
+# that no repair had seen on extracted parasitics.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 repair_timing -setup -setup_margin $margin -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -42,3 +42,7 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 # hold paths that the buffer cap leaves miss at the top, and a second hold
 # pass would stop at the same cap.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ECO
+# Level edits ahead of the ECO's repair (flow/eco.tcl)
+export ECO_PRE_TCL = $(LEVEL_DIR)/eco_pre.tcl
