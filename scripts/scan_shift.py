@@ -13,6 +13,8 @@ CELL_PATTERN = re.compile(r"^\s*(\w+)_ASAP7_75t_(R|L|SL)\s", re.M)
 MODULE_PATTERN = re.compile(r"^module\s+(\w+)\s*\((.*?)^endmodule", re.M | re.S)
 PORT_PATTERN = re.compile(r"^\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*([^;]+);", re.M)
 EXPECTED_CHAINS = {"epd_engine": 4, "epd_top": 20}
+STATE_OUTPUT = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", re.M)
+CLOCK_TO_OUTPUT = "0.01"
 
 
 def modules_of(paths):
@@ -44,6 +46,10 @@ def cell_models(cell_folder, used, output):
 
     The timing part goes, because its checks and extra gates cost most of the run time in a zero-delay
     shift. Its $setuphold lines drove the delayed_ copies of the pins, so the pins are used directly.
+
+    Flop outputs change 10 ps after the clock. With every cell at zero delay, a flop whose clock passes
+    through more buffers and gates than its chain neighbour's would take the neighbour's new bit on the
+    same edge, and the chain would look one flop shorter for each such pair.
     """
     files = sorted(cell_folder.glob("asap7sc7p5t_*.v")) + [cell_folder / "empty.v"]
     blocks = {}
@@ -65,6 +71,9 @@ def cell_models(cell_folder, used, output):
         if "// Timing" in block:
             block = block[:block.index("// Timing")] + "endmodule"
         block = re.sub(r"\bdelayed_(\w+)", r"\1", block)
+        block, outputs = STATE_OUTPUT.subn(rf"\1buf #{CLOCK_TO_OUTPUT} (\2, \3);", block)
+        if base.startswith(("SDF", "DFF")) and not outputs:
+            sys.exit(f"scan_shift: no flop output to delay in the model of {base}")
         lines.append(re.sub(rf"\b{base}_ASAP7_75t_R\b", f"{base}_ASAP7_75t_{vt}", block, count=1))
     output.write_text("\n".join(lines) + "\n")
     return [output]

@@ -1,0 +1,125 @@
+Third pass: the top's clock tree, IR bump map and ECO
+=====================================================
+
+Runs of this pass reuse the build folder of the second pass. The top runs
+start from the placed database of top run main (copied into each variant
+with its synthesis and floorplan) and take the views of engine run eco.
+
+Engine: synthesis with -nordff
+------------------------------
+
+Engine run r3 was the first flow run with ``synth -nordff`` (committed in
+the second pass), synthesized again on the RTL of 8bc679c. Its placement
+and tree came out far behind run main's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run main (flow 03a8079)
+     - run r3 (``-nordff``)
+   * - detailed place, WNS
+     - -52.7 ps
+     - -147.1 ps
+   * - detailed place, TNS
+     - -3.84 ns
+     - -17.2 ns
+   * - clock tree, repaired, WNS
+     - -114.9 ps
+     - -207.5 ps
+
+The worst path runs from ``seq.pair`` through the despreading's pilot select
+to ``despread.chan_wdata``, with ``seq.pair`` on a BUFx24 driving 37 loads.
+Without ``memory_dff`` the tables keep their registers ahead of the logic,
+as the RTL has them, so the retiming that the merged read ports gave run
+main is gone. An ECO cannot recover 200 ps, so the run was stopped after
+the tree and the engine stays at run eco, whose ``rtl`` item stays open.
+The despreading path needs a pipeline stage in the RTL before ``-nordff``
+can serve.
+
+Top: clock tree
+---------------
+
+Top run main's latest groups before padding were clock gates that the tree
+builder had moved after their taps were planned. Gate ``_85858_`` stood at
+(601, 229) after placement, in the east end, and its tap was hung on the
+east riser; the builder then moved it to its 356 registers in the north
+strip at (302, 249), 300 um from that tap, and the group came in at 938 ps,
+so every other group was padded to it. Three changes for run ct2:
+
+- every clock gate moves to the centroid of its registers before the taps
+  are planned (``gates_to_registers``), which moved 60 gates;
+- the north spine has a node every 75 um, since one node drove 22 taps
+  (50 fF, 80 ps a hop);
+- the top's clock nets are estimated on M7. On main's routed database the
+  M5 estimates read the registers' clock 125 ps later than the extracted
+  parasitics on average (32 ps standard deviation), M7 estimates 27 ps
+  later with 16 ps between 50 um tiles. Global-route parasitics of a
+  session of our own were worse still (408 ps late, 92 ps deviation).
+
+The gates moved to their registers leave long enable nets, and the top's
+global route skips its repair, so the tree stage now runs ``repair_design``
+before timing repair (132 buffers on 109 nets in run ct2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree stage (flow's log, placement estimates)
+     - run main
+     - run ct2
+   * - latest group before padding
+     - 938 ps (``_85858_``, 356 registers)
+     - 685 ps (``_85836_``, 140 registers)
+   * - padding stages
+     - 904
+     - 472
+   * - hold buffers
+     - 16,450, misses left at the cap
+     - 9,816, none left
+   * - setup after repair
+     - -431 ps (``rst_core_n``)
+     - -181 ps (``rst_core_n``), 3 endpoints
+
+Two further trials on the same placement, stopped at the tree stage and
+reverted:
+
+- ct3: clock gates hung on their spine node without a tap, and the
+  builder's leaf clusters at 30 sinks within 60 um. The latest group rose to
+  707 ps (the register tap ``n5`` from 614 to 707 ps, the gates in the north
+  strip from about 640 to 703 ps).
+- ct4: one level of leaf buffers below each gate in place of the builder's
+  tree (halves across the longer side down to 16 loads, gates with more
+  than four leaves upsized to ICGx3) and a BUFx24 riser. The latest group
+  rose to 710 ps: the gate that had been cloned in ct2 now drove its 128
+  registers over eight far leaves, and the gates of 70 registers came out
+  5 ps later.
+
+The clock gates are therefore not where the insertion goes. The north
+strip's groups reach their taps at about 400 ps through the riser in the
+middle channel, which crosses 200 um without a cell.
+
+Top: bump map and IR drop
+-------------------------
+
+Top run main read 2.72% of VSS drop at the LLR buffer SRAM on the east edge
+(784, 102), 45 um from the nearest VSS bump. The VSS bump columns started at
+38.86 um, so the last stood 56 um from the east edge. They now start at the
+first VSS strap (13.86 um), sixteen columns like VDD's.
+``signoff run signoff/epd_top.toml --only ir -D variant=main -D
+engine_variant=eco`` on main's routed database::
+
+   fail drop/VSS: 2.2011 % (at most 2), 15.4 mV at u_engine3 (491.76, 131.193)
+
+VDD's worst is 13.1 mV (1.87%), also at engine 3. The drop now sits where
+the engines draw their current through the M7 straps to their M6 pins.
+
+Top: ECO
+--------
+
+``flow/eco.tcl`` now repairs slew and long nets (``repair_design``) ahead of
+setup and hold, and sources a level's ``ECO_PRE_TCL``. The top's moves the
+reset synchronizers' first stages and the input buffers ahead of them beside
+``rst_core_n`` and ``rst_fe_n``: ``u_reset_core.u_sync.sync_meta`` stood at
+(158, 28), 150 um from its pin. The reset input's budget counts from the
+mean clock arrival of the top's registers, so with 450 ps of input delay and
+a bound of one period its path may take 1,073 ps less the mean arrival.
