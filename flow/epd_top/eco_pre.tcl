@@ -31,3 +31,73 @@ foreach port {rst_core_n rst_fe_n} {
     }
   }
 }
+
+# Clock leaves that span far
+# A few of the tree builder's leaf nets reach registers 120 um apart, whose
+# clock pins then see up to 176 ps of slew at TT against 60. Such a leaf's
+# farther half moves to a second buffer of the same kind, fed from the same
+# net, so that the registers stay at the same depth.
+set split_span 60.0
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set source [$driver getInst]
+  set master [$source getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load_master [[$iterm getInst] getMaster]
+    if {[$load_master isBlock] || [regexp {^(BUF|INV|ICG|fakeram)} [$load_master getName]]} {
+      set leaf 0
+      break
+    }
+    lappend loads [list $iterm {*}[iterm_xy $iterm]]
+  }
+  if {!$leaf || [llength $loads] < 2} {
+    continue
+  }
+  lassign [iterm_xy $driver] dx dy
+  set xs [concat [lmap load $loads {lindex $load 1}] $dx]
+  set ys [concat [lmap load $loads {lindex $load 2}] $dy]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $split_span} {
+    continue
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set far $high
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set driver_position [expr {$axis == 1 ? $dx : $dy}]
+  if {abs([mean [lmap load $low {lindex $load $axis}]] - $driver_position) >
+      abs([mean [lmap load $high {lindex $load $axis}]] - $driver_position)} {
+    set far $low
+  }
+  set cx [mean [lmap load $far {lindex $load 1}]]
+  set cy [mean [lmap load $far {lindex $load 2}]]
+  foreach load $far {
+    [lindex $load 0] disconnect
+  }
+  set new_net [add_clock_buffer [$source getName]_split [$master getName] $cx $cy [[$source findITerm A] getNet]]
+  foreach load $far {
+    [lindex $load 0] connect $new_net
+  }
+  incr splits
+  puts [format "eco: %s split, %d of %d registers to a buffer at %.1f %.1f (span %.0f um)" \
+    [$net getName] [llength $far] [llength $loads] $cx $cy [expr {$width + $height}]]
+}
+puts "eco: $splits clock leaves split"
