@@ -23,6 +23,13 @@ read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 set_propagated_clock [all_clocks]
 
+# The approved cell list holds in the ECO too: without it the first engine ECO put 197 HB4xp67 hold
+# buffers and SLVT scan flops into its netlist.
+if {![info exists ::env(DONT_USE_CELLS)] || $::env(DONT_USE_CELLS) eq ""} {
+  utl::error FLW 981 "DONT_USE_CELLS is not set"
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
 proc eco_snapshot {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

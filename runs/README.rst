@@ -321,6 +321,50 @@ corner).
      - 0
      - 49,308
      - 9,110
+   * - r3 (pass 3)
+     - engine
+     - 8bc679c
+     - clock tree, repaired (stopped)
+     - -207.5
+     - -30.3
+     - 4,370 hold buffers
+     - n/a
+     - n/a
+     - 54,319
+     - -
+   * - ct2 (pass 3)
+     - top
+     - 03a8079
+     - clock tree, repaired
+     - -181 (reset input)
+     - n/a
+     - 9,816 hold buffers, none left
+     - n/a
+     - n/a
+     - 49,315
+     - -
+   * - ct2 (pass 3)
+     - top
+     - 03a8079
+     - global route
+     - -365.6
+     - -15.2
+     - n/a
+     - 0
+     - n/a
+     - 49,315
+     - -
+   * - ct2 (pass 3)
+     - top
+     - 03a8079
+     - route, signoff
+     - -410
+     - -105.3
+     - -58 (FF), 40 endpoints
+     - 0
+     - 0
+     - 49,315
+     - -
 
 The records:
 
@@ -337,3 +381,5 @@ The records:
   and balance of the second pass.
 - ``second_pass.rst``: the engine with registers kept apart, its ECO, and
   the top on its own clock tree.
+- ``third_pass.rst``: the engine with ``-nordff``, the top's clock gates
+  moved to their registers, the bump map, and the top's ECO.

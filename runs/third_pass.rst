@@ -123,3 +123,59 @@ reset synchronizers' first stages and the input buffers ahead of them beside
 (158, 28), 150 um from its pin. The reset input's budget counts from the
 mean clock arrival of the top's registers, so with 450 ps of input delay and
 a bound of one period its path may take 1,073 ps less the mean arrival.
+
+Top run ct2: route and sign-off
+-------------------------------
+
+Detailed routing of run ct2 (10 threads, alone on the machine) ended with 0
+violations; the flow's final report read WNS -410 ps, TNS -105 ns, 709
+setup and 11 hold violations, and 233 slew violations. ``signoff run
+signoff/epd_top.toml -D variant=ct2 -D engine_variant=eco`` was stopped
+after 22 of its checks, when the ECO beside it was killed for memory (signal
+9 in detailed routing); both were started again, the ECO alone. Its lines
+against run main's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run main
+     - run ct2
+   * - setup, func, SS
+     - -487 ps, 2,141 endpoints, 171 ns
+     - -410 ps, 709 endpoints, 105 ns
+   * - hold, func, FF
+     - -58 ps, 627 endpoints
+     - -58 ps, 40 endpoints
+   * - DCI port registers from the mean arrival, SS
+     - 97 ps (limit 56)
+     - pass
+   * - register clock pins over 60 ps at TT
+     - 39 (worst 172 ps)
+     - 38 (worst 176 ps)
+   * - slew, func, SS
+     - 275 pins (worst 1.20 ns)
+     - 233 pins (worst 1.21 ns at ``wire13727/A``)
+   * - IR drop, VSS
+     - 2.72% at the east SRAM
+     - 2.20% at engine 3
+   * - lvs, equiv, bench, crossings, sdc, constrained
+     - pass
+     - pass
+
+The worst setup path, ``u_router.pointer1[1]`` to ``u_tone_fifo.read_gray[1]``,
+crosses from the north strip to the south strip over ``wire13808``, a
+BUFx16f driving 60 fF with 809 ps of slew at its load: the long nets that
+the slew item lists also carry the setup misses. The reset input read
+-80.5 ps against -487 ps.
+
+The project's clock-tree script on the same outputs (``make clock-tree
+TOP_SIGNOFF=build/signoff/epd_top_ct2``)::
+
+   CLOCK clk_core SS  insertion  687.7 ps (limit 595)  skew  129.8 ps (limit 100)
+   CLOCK clk_core FF  insertion  490.8 ps (limit 595)  skew  131.0 ps (limit 100)
+
+against 921.7 ps and 266.5 ps at SS in run main. The earliest registers are
+inside the engines (557.9 ps at SS in engine 3), whose own tree spreads
+its registers over 84 ps (249 to 333 ps behind its pin), and the latest is
+``u_decoder.gather.dematch.row_q[2]``.
