@@ -65,10 +65,11 @@ if { $::env(SYNTH_HIERARCHICAL) } {
   yosys proc
   flatten
   setattr -set keep 1 t:\$dff t:\$adff
-  # No flop goes into a memory's read port: Yosys makes a ROM of the covariance unit's antenna table, and
-  # memory_dff took the antenna-pick registers after it into the ROM, so that 23 RTL registers had no
-  # partner in sign-off's rtl check.
-  synth -flatten -run coarse:fine {*}$synth_args -nordff
+  # memory_dff takes the covariance unit's antenna-pick registers into the ROM that Yosys makes of its
+  # antenna table, so 23 RTL registers have no partner in sign-off's rtl check. Without that merge
+  # (-nordff) the engine placed at -147 ps instead of -53 ps, so the merge stays until the RTL pipelines
+  # the despreading path.
+  synth -flatten -run coarse:fine {*}$synth_args
 }
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
