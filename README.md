@@ -12,10 +12,11 @@ in ASAP7 on an approved cell list for 900 MHz at SS, as a top (`epd_top`)
 with four copies of a hardened engine (`epd_engine`) and 19 SRAMs.
 
 **Status: not signed off.** The engine is routed, repaired by a scripted
-ECO, and its full `signoff run` is OPEN on one listed item (`rtl`). The top
-is routed on its own clock tree with a GDS; its full `signoff run` is OPEN,
-every miss listed: timing, clocks, IR, slew, `rtl` and the engine's level
-(see Open items). The RTL is frozen at 4c248b5, with one assertion-only change since.
+ECO (run eco2), and its full `signoff run` is OPEN on one listed item
+(`rtl`). The top is routed on its own clock tree with a GDS (run ct2) and
+repaired by the same ECO script; its misses are listed: timing, clock-pin
+slew, IR, slew, `rtl` and the engine's level (see Open items). The RTL is
+frozen at 4c248b5, with one assertion-only change since.
 
 ![Routed top: four engines in a row, the east end and its three SRAMs](runs/epd_top_route.png)
 
@@ -24,37 +25,41 @@ every miss listed: timing, clocks, IR, slew, `rtl` and the engine's level
 ## Targets and results
 
 Figures name the run that gave them; runs are recorded in `runs/` and
-listed in `runs/README.rst`. Engine figures come from run eco (engine run
-main of flow 03a8079, then `make eco-epd_engine FLOW_VARIANT=eco`) and its
-`signoff run`; the top's from its run main of the same flow, on the engine
-views of run main (`runs/second_pass.rst`).
+listed in `runs/README.rst`. Engine figures come from run eco2 (engine run
+main of flow 03a8079, then `make eco-epd_engine FLOW_VARIANT=eco2
+ECO_FROM=main` with the approved cell list held) and its `signoff run`. The
+top's come from run ct2 (the placement of its run main, the clock tree of
+7b55559, engine views of run eco) and its `signoff run`
+(`runs/third_pass.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine, full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (record included, RTL of 8bc679c), `rtl` open (546 of 5,778 registers unmatched, `signoff/pending`) | engine run eco |
-| clk_core setup, engine | 0 at SS, 1.1111 ns | +9.7 ps (signoff, extracted; -14.7 ps before the ECO) | engine runs eco, main |
-| hold, engine | 0 at every corner | +13.5 ps (FF, signoff) | engine run eco |
-| engine DRC, LVS, routing | clean | pass (deck on 52 of 260 windows; LVS by metal trace, no ASAP7 deck) | engine run eco |
-| engine power | estimate | 33.3 mW at TT on the engine workload, 22.2 mW of it in the SRAMs (estimate, typical-only Liberty) | engine run eco |
-| engine IR drop | 0.5% | 0.147% over its M6 supply pins | engine run eco |
-| engine clock | skew and insertion within both levels' budget | 81 ps skew, 302 ps latency at SS, 53 ps clock slew | engine run eco |
+| engine, full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (RTL of 8bc679c), `rtl` open (546 of 5,778 registers unmatched, `signoff/pending`) | engine run eco2 |
+| clk_core setup, engine | 0 at SS, 1.1111 ns | +7.3 ps (signoff, extracted; -14.7 ps before the ECO) | engine runs eco2, main |
+| hold, engine | 0 at every corner | +14.1 ps (signoff) | engine run eco2 |
+| unapproved cells after the ECO | 0 | 0 (run eco, the ECO without the cell list, had 204) | `scripts/cell_list.py report`, engine run eco2 |
+| engine DRC, LVS, routing | clean | pass (deck on 52 of 260 windows; LVS by metal trace, no ASAP7 deck) | engine run eco2 |
+| engine power | estimate | 33.3 mW at TT on the engine workload (estimate, typical-only Liberty) | engine run eco2 |
+| engine IR drop | 0.5% | 0.147% over its M6 supply pins | engine run eco2 |
+| engine clock | skew and insertion within both levels' budget | 80 ps skew, 302 ps latency at SS, 53 ps clock slew | engine run eco2 |
 | engine placed timing | about 5% of the period | -52.7 ps (4.7%), TNS -3.84 ns | engine run main |
-| engine gate simulation | all runs | 24 of 24 | engine run eco |
-| engine scan chains | shift through every chain | 4 chains of 1,433 to 1,434 flops, pass (run fix; not rerun on eco) | `make scan-shift-epd_engine` |
-| top, full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass (drc, lvs, routing, equiv, gatesim 24/24, crossings, record among them); rtl, ir, slack, clocks, electrical, levels open as listed in `signoff/pending` | top run main, engine run eco, RTL of 8bc679c |
+| engine gate simulation | all runs | 24 of 24 | engine run eco2 |
+| engine scan chains | shift through every chain | 4 chains of 1,441 flops, 5,764 of 5,764 flops, pass | `make scan-shift-epd_engine`, engine run eco2 |
+| top, full `signoff run` | SIGNOFF PASS | run ct2 (stopped after 22 checks, see runs/third_pass.rst): lvs, equiv, bench, crossings, sdc, constrained, power, grid pass; slack, clocks (clock-pin slew), electrical, ir open as listed in `signoff/pending` | top run ct2, engine run eco |
 | top placed timing | about 5% of the period | -56.7 ps (5.1%), TNS -0.37 ns | top run main |
-| clk_core setup, top | 0 at SS | -487 ps, 2,141 endpoints (signoff, extracted; flat timing -486.9 ps) | top run main |
-| hold, top | 0 at every corner | -108 ps at SS, -58 ps at FF (signoff; flat timing the same), after 16,450 hold buffers | top run main |
-| clk_core insertion, both levels | 595 ps | 921.7 ps at SS, 559.2 ps at FF: not met | `make clock-tree`, top run main |
-| clk_core skew, both levels | 100 ps | 266.5 ps at SS, 130.8 ps at FF over 31,908 registers: not met | `make clock-tree`, top run main |
-| top IR drop | 2.0% | VDD passes, VSS 2.72% at the east-edge LLR SRAM | top run main |
-| top scan chains | shift through every chain | 18 of 20 chains return the pattern; 2 inverted, 106 scan flops outside the chains | `make scan-shift-epd_top` |
+| clk_core setup, top | 0 at SS | -410 ps, 709 endpoints (signoff, extracted; run main -487 ps, 2,141 endpoints) | top run ct2 |
+| hold, top | 0 at every corner | -58 ps at FF over 40 endpoints, -28 ps at TT (signoff), after 9,816 hold buffers | top run ct2 |
+| DCI port registers from the mean clock arrival | 5% of the period | pass (run main: 97 ps) | top run ct2 |
+| clk_core insertion, both levels | 595 ps | 687.7 ps at SS, 490.8 ps at FF: not met at SS (run main 921.7 ps) | `make clock-tree`, top run ct2 |
+| clk_core skew, both levels | 100 ps | 129.8 ps at SS, 131.0 ps at FF over 31,908 registers: not met (run main 266.5 ps) | `make clock-tree`, top run ct2 |
+| top IR drop | 2.0% | VDD 1.87%, VSS 2.20% at engine 3 (run main: VSS 2.72% at the east SRAM) | top run ct2 |
+| top scan chains | shift through every chain | 20 of 20 chains, 32,561 of 32,561 scan flops, pass | `scripts/scan_shift.py`, top run ct2 |
 | candidate reporting latency | 40 us | 26.7 us (worst search space, N_RB = 100) | `signoff --only bench`, workload |
 | engine slot, two pairs | 1,846 cycles (N_RB = 6) | 1,548 cycles | engine bench |
 | factorization | 48 cycles | 34 cycles, asserted on every factorization | engine bench |
 | coverage | 90% lines and branches | engine 100% / 100%, top 99.96% / 99.45% | CI, runs/verification.rst |
 | mutants | 85% all, 70% control | engine 26/30, 18/20; top 26/30, 19/20 | CI, runs/verification.rst |
-| unapproved cells | 0 | 0 in both synthesized netlists | `scripts/cell_list.py report` |
+| unapproved cells | 0 | 0 in both synthesized netlists and in the routed netlists of engine run eco2 and top run ct2 | `scripts/cell_list.py report` |
 | SLVT share | 28% per level | 0% after synthesis; 7.5% in the routed engine of run fix | `scripts/cell_list.py report` |
 | engine starting utilization | 54% | 54% at the floorplan | `make check-floorplan` |
 | top starting utilization | 52% | 52.5% | `make check-floorplan` |
@@ -114,47 +119,51 @@ placement with the floorplan check, and `signoff run --early` at both
 levels. CI takes the engine's views from its placed database; the hand-off
 takes them from the routed one.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (`make
-finish-epd_engine`, the engine views, `make finish-epd_top`), runs `signoff
-run` at both levels and then the project's own checks (`make own-checks`:
-X check, scan shift, flat timing and clock tree across both levels at SS and
-FF, cell-list reports, floorplan check on the routed databases). It takes
-hours and stays out of CI. `make views` collects the hand-off views of both
-levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/views/`.
-`make eco-LEVEL FLOW_VARIANT=eco ECO_FROM=main` repairs a routed run on the extracted parasitics of its `signoff run` and reroutes the touched nets (`flow/eco.tcl`); the engine run judged in this pass is such a variant, and `signoff run signoff/epd_engine.toml -D variant=eco` judges it. `FLOW_VARIANT` names the build folder of a run (`main` by default) and
-`ENGINE_VARIANT` the engine run that the top takes. The model's cases are
+`make signoff` rebuilds both levels from a clean checkout to GDS. Each
+level is routed as `ROUTED_VARIANT` (`main`), signed off once for the
+extracted parasitics that its ECO reads, repaired by `make eco-LEVEL`
+(`flow/eco.tcl`: slew, setup and hold on those parasitics, the level's own
+edits in `ECO_PRE_TCL`, incremental routing) as `ECO_VARIANT` (`eco`) and
+signed off again; the top is built on the engine's ECO variant. It then
+runs the project's own checks (`make own-checks`: X check, scan shift, flat
+timing and clock tree across both levels at SS and FF, cell-list reports,
+floorplan check on the routed databases). It takes hours and stays out of
+CI. `make views` collects the hand-off views of both levels (GDS, LEF,
+Liberty per corner, netlist, SPEF, SDC) in `build/views/`. `FLOW_VARIANT`
+names the build folder of a run and `ENGINE_VARIANT` the engine run that
+the top takes. The model's cases are
 rebuilt with `python3 tests/gen_cases.py`.
 
 ## Open items
 
-- The top's `signoff run` is OPEN on listed misses (runs/second_pass.rst, `signoff/pending`):
-  setup -487 ps and hold -108 ps; 275 pins over the slew limit; VSS drop
-  2.72% at the east-edge LLR SRAM; the tone FIFO's crossings have no
-  `[[crossing]]` entries (listed since; the second run passes them); the
-  gate simulations failed on an engine assertion that fired at the first
-  clock edge from a random start (fixed at 8bc679c, 24 of 24 in a `--only
-  gatesim` run); its `rtl` check loses 1,852 RTL registers. The top's scan
-  shift returns two chains inverted and leaves 106 scan flops outside the
-  chains (cause not traced).
-- The top's clock tree (`flow/epd_top/clock_tree.tcl`) balances its groups
-  to within 33 ps at SS, but at about 940 ps: from the southwest pin the far
-  corner of the east end is eight spine stages away, so the 595 ps of the
-  specification is not reached, and the `rst_core_n` input, whose budget
-  counts from the mean clock arrival, misses its one-period bound by about
-  430 ps for the same reason. The padding that balances at SS leaves groups
-  apart at FF, which cost 16,450 hold buffers (runs/top_clock_tree.rst,
-  runs/second_pass.rst). A clock pin nearer the middle of the south edge or
-  a spine on M7 is the next step.
+- The top's `signoff run` on run ct2 is open on listed misses
+  (runs/third_pass.rst, `signoff/pending`): setup -410 ps over 709
+  endpoints, most of them on long nets that the flow never repaired on
+  extracted parasitics (233 pins over the slew limit, worst 1.21 ns); hold
+  -58 ps at FF; 38 register clock pins over 60 ps of slew on leaves that
+  span up to 120 um; VSS drop 2.20% at engine 3; its `rtl` check loses
+  1,852 RTL registers. The ECO of run ct2 (run ct2f: slew repair, reset
+  synchronizers beside their pins, split clock leaves, setup and hold) was
+  being routed when this pass closed. A first ECO (ct2e) ran without the
+  cell list and put 1,216 barred hold buffers into the top; it is not used.
+- The top's clock tree reaches 687.7 ps at SS against the specification's
+  595 ps and spreads the registers of both levels over 130 ps against 100
+  ps. The engine's own tree spreads its registers over 84 ps and its
+  earliest registers are the earliest of the whole tree; the north strip is
+  fed through a 200 um riser in a channel without cells. The `rst_core_n`
+  input, whose budget counts from the mean clock arrival, misses its
+  one-period bound by 80.5 ps in run ct2 (487 ps in run main).
 - The engine's `rtl` check: Yosys makes a ROM of the covariance unit's
   antenna table and takes the antenna-pick registers into it, so 546 of
-  5,778 registers cannot be matched (`signoff/pending`). `flow/synth.tcl`
-  now synthesizes with `-nordff`, which keeps them as registers; that
-  engine run (variant r3) had not been routed when this pass closed.
-- `make signoff` builds and judges the `main` runs of both levels; the
-  engine's ECO (`make eco-epd_engine FLOW_VARIANT=eco ECO_FROM=main`), its
-  views (`make FLOW_VARIANT=eco ENGINE_VARIANT=eco` on the view files) and
-  the top's sign-off against them (`-D engine_variant=eco`) were run by hand
-  in this pass and are not yet targets of their own.
+  5,778 registers cannot be matched (`signoff/pending`). Synthesis without
+  that merge (`-nordff`, engine run r3) placed the engine at -147 ps, so the
+  flow keeps the merge until the despreading path gets a pipeline stage.
+- `make signoff` now routes each level, signs it off, runs its ECO and signs
+  that off, with the top on the engine's ECO variant. It was not run from a
+  clean checkout in this pass; the variants judged here (engine main and
+  eco2, top ct2 and its ECO) were run by their own targets.
+- The top placed at -56.7 ps against the -55 ps line of about 5% (run main);
+  the top was not placed again in this pass.
 - The top's own logic synthesizes to 49,315 instances against the planned
   16,000 (R10); the `size` check at the top passes on it.
 - The engine writes its L factor to the covariance SRAM and never reads it
