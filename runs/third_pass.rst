@@ -179,3 +179,56 @@ against 921.7 ps and 266.5 ps at SS in run main. The earliest registers are
 inside the engines (557.9 ps at SS in engine 3), whose own tree spreads
 its registers over 84 ps (249 to 333 ps behind its pin), and the latest is
 ``u_decoder.gather.dematch.row_q[2]``.
+
+The ECOs
+--------
+
+Engine: the first engine ECO of the second pass (run eco) had called the
+resizer without the approved cell list. ``scripts/cell_list.py report`` on
+its final netlist::
+
+   build/epd_engine/results/asap7/epd_engine/eco/6_final.v (epd_engine): 65905 logic instances,
+   4 macros, 204 unapproved, SLVT 4637 (7.0%, limit 28%): FAIL
+
+(197 HB4xp67 hold buffers, 3 SLVT scan flops, 4 NOR2x1p5). ``flow/eco.tcl``
+now applies ``DONT_USE_CELLS`` and stops without it. Run eco2, the same ECO
+on engine run main with the list held: 57 cells resized, 219 hold buffers,
+920 nets rerouted, 0 violations after detailed routing, 0 unapproved
+instances. ``signoff run signoff/epd_engine.toml -D variant=eco2 --record``:
+SIGNOFF OPEN, 26 checks passed, ``rtl`` open as before; setup +7.3 ps, hold
++14.1 ps, 33.3 mW, IR 0.147%, clock latency 302 ps and skew 80 ps. Scan
+shift: 4 chains of 1,441 flops, PASS.
+
+Top: the first top ECO (run ct2e) ran before that fix and put 1,136 HB4xp67
+and 80 HB1xp67 into the top; an HB1xp67 then drove a 69 fF net with 1.7 ns
+of slew, and the flow's final report read -856 ps. It is not used. Run ct2f
+is the same ECO with the list held, on the engine views of run eco2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's final report
+     - run ct2
+     - run ct2f (ECO)
+   * - WNS, TNS
+     - -410 ps, -105 ns
+     - -707 ps, -119 ns
+   * - setup, hold violations
+     - 709, 11
+     - 692, 7
+   * - slew, capacitance violations
+     - 233, 0
+     - 244, 0
+   * - reset input to its synchronizer
+     - -80.5 ps
+     - about -45 ps
+
+The ECO's ``repair_design`` inserted 166 buffers on 169 nets, timed on
+sign-off's parasitics for the old nets and on estimates for the new
+pieces. On the worst path it put a BUFx2 (``wire23836``) ahead of the long
+net from the tone FIFO's ``read_valid`` to clock gate ``_85873_``, which
+crosses a channel between the engines where no buffer may stand, and that
+net then read 846 ps of slew. The ECO made the top worse, so run ct2 stays
+the top's best routed database; the long nets across the channels need
+buffers of the right strength on both sides of each channel, chosen on
+extracted parasitics, in the next ECO.
