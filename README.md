@@ -143,9 +143,14 @@ rebuilt with `python3 tests/gen_cases.py`.
   -58 ps at FF; 38 register clock pins over 60 ps of slew on leaves that
   span up to 120 um; VSS drop 2.20% at engine 3; its `rtl` check loses
   1,852 RTL registers. The ECO of run ct2 (run ct2f: slew repair, reset
-  synchronizers beside their pins, split clock leaves, setup and hold) was
-  being routed when this pass closed. A first ECO (ct2e) ran without the
-  cell list and put 1,216 barred hold buffers into the top; it is not used.
+  synchronizers beside their pins, split clock leaves, setup and hold) came
+  out worse (flow's report -707 ps against -410 ps): its slew repair put a
+  BUFx2 ahead of a net that crosses a channel between the engines. Run ct2
+  stays the top's best database. A first ECO (ct2e) ran without the cell
+  list and put 1,216 barred hold buffers into the top; it is not used.
+- The top of run ct2 holds the engine of run eco, whose ECO ran without the
+  cell list (204 unapproved instances); the engine signed off alone is run
+  eco2, the same ECO with the list held. The top has not been rebuilt on it.
 - The top's clock tree reaches 687.7 ps at SS against the specification's
   595 ps and spreads the registers of both levels over 130 ps against 100
   ps. The engine's own tree spreads its registers over 84 ps and its
