@@ -548,8 +548,15 @@ module epd_engine_chol
     end
   end
 
+  // The check starts after the first flush: from a random start state
+  // factor_late holds anything until the flush has cleared it.
+  logic flushed = 1'b0;
   always_ff @(posedge clk) begin
-    if (!flush) begin
+    if (flush) flushed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flushed && !flush) begin
       assert (!factor_late);
     end
   end
