@@ -232,3 +232,35 @@ net then read 846 ps of slew. The ECO made the top worse, so run ct2 stays
 the top's best routed database; the long nets across the channels need
 buffers of the right strength on both sides of each channel, chosen on
 extracted parasitics, in the next ECO.
+
+Top run ct2: the whole sign-off
+-------------------------------
+
+Started again after the ECOs (``signoff run signoff/epd_top.toml -D
+variant=ct2 -D engine_variant=eco -j 12 --record``)::
+
+   SIGNOFF FAIL epd_top (not signed off): 22 passed; failed: gatesim, ir, levels;
+   open: rtl, slack, clocks, electrical
+
+- gatesim: ``epd_engine_chol.sv:553: Assertion failed in
+  epd_top_tb.dut.u_u_engine3.chol`` at 2,000 ps from seed 3, the
+  factorization-time assertion checked before the first flush from a
+  random start. It now waits for the first flush (assertion only); a
+  ``--only gatesim`` run on the new RTL passed 24 of 24.
+- ir: passed on the workload's activity, so its pending row was removed
+  (the ``--only ir`` run without that activity had read 2.20%).
+- levels: the engine inside the top is run eco, and its judging run had
+  been replaced by run eco2's.
+- rtl: 3,770 of 7,690 registers and 27 of 929 macro inputs unmatched
+  (run main: 4,613 and 28).
+- drc passed on 432 of 2,160 windows, lvs and routing passed.
+
+Flat timing across both levels (``make flat-timing``, the top's sign-off
+outputs with the engine outputs of run eco2)::
+
+   FLAT func  SS  setup WNS   -410.1 ps TNS  -105269.0 ps  hold WNS     14.4 ps TNS        0.0 ps
+   FLAT func  FF  setup WNS     -2.2 ps TNS       -2.2 ps  hold WNS    -58.0 ps TNS     -569.2 ps
+   FLAT shift SS  setup WNS   6245.7 ps TNS        0.0 ps  hold WNS     14.4 ps TNS        0.0 ps
+
+Scan shift with the corrected check (``scripts/scan_shift.py`` on run ct2's
+sign-off netlist): 20 chains, 32,561 of 32,561 scan flops, PASS.

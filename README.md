@@ -45,10 +45,10 @@ top's come from run ct2 (the placement of its run main, the clock tree of
 | engine placed timing | about 5% of the period | -52.7 ps (4.7%), TNS -3.84 ns | engine run main |
 | engine gate simulation | all runs | 24 of 24 | engine run eco2 |
 | engine scan chains | shift through every chain | 4 chains of 1,441 flops, 5,764 of 5,764 flops, pass | `make scan-shift-epd_engine`, engine run eco2 |
-| top, full `signoff run` | SIGNOFF PASS | run ct2 (stopped after 22 checks, see runs/third_pass.rst): lvs, equiv, bench, crossings, sdc, constrained, power, grid pass; slack, clocks (clock-pin slew), electrical, ir open as listed in `signoff/pending` | top run ct2, engine run eco |
+| top, full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass (drc, lvs, routing, equiv, bench, mutants, coverage, crossings, power, sdc among them); gatesim failed on an engine assertion fixed since (24 of 24 in a `--only gatesim` run), ir passed under a stale pending row, levels failed (the engine inside is run eco, see Open items); rtl, slack, clocks, electrical open as listed in `signoff/pending` | top run ct2, engine run eco |
 | top placed timing | about 5% of the period | -56.7 ps (5.1%), TNS -0.37 ns | top run main |
 | clk_core setup, top | 0 at SS | -410 ps, 709 endpoints (signoff, extracted; run main -487 ps, 2,141 endpoints) | top run ct2 |
-| hold, top | 0 at every corner | -58 ps at FF over 40 endpoints, -28 ps at TT (signoff), after 9,816 hold buffers | top run ct2 |
+| hold, top | 0 at every corner | -58 ps at FF over 40 endpoints, -28 ps at TT (signoff), after 9,816 hold buffers; flat timing across both levels: +14.4 ps at SS, -58.0 ps at FF (engines of run eco2) | top run ct2, `make flat-timing` |
 | DCI port registers from the mean clock arrival | 5% of the period | pass (run main: 97 ps) | top run ct2 |
 | clk_core insertion, both levels | 595 ps | 687.7 ps at SS, 490.8 ps at FF: not met at SS (run main 921.7 ps) | `make clock-tree`, top run ct2 |
 | clk_core skew, both levels | 100 ps | 129.8 ps at SS, 131.0 ps at FF over 31,908 registers: not met (run main 266.5 ps) | `make clock-tree`, top run ct2 |
