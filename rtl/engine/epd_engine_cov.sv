@@ -207,20 +207,28 @@ module epd_engine_cov
     end
   end
 
-  // entry e of slot t = phase N + u, antennas (i, j) of e
+  // entry e of slot t = phase N + u, antennas (i, j) of e: the diagonal
+  // entries 0 to 3, then the lower triangle row by row, (1,0) (2,0) (3,0)
+  // (2,1) (3,1) (3,2). Written as logic, not as a case table: synthesis makes
+  // a table a ROM and takes the pick registers below into its read port,
+  // where they no longer stand as the RTL's registers.
   function automatic logic [3:0] antennas(input logic [3:0] entry);
-    case (entry)
-      4'd0: antennas = {2'd0, 2'd0};
-      4'd1: antennas = {2'd1, 2'd1};
-      4'd2: antennas = {2'd2, 2'd2};
-      4'd3: antennas = {2'd3, 2'd3};
-      4'd4: antennas = {2'd1, 2'd0};
-      4'd5: antennas = {2'd2, 2'd0};
-      4'd6: antennas = {2'd3, 2'd0};
-      4'd7: antennas = {2'd2, 2'd1};
-      4'd8: antennas = {2'd3, 2'd1};
-      default: antennas = {2'd3, 2'd2};
-    endcase
+    logic [1:0] row;
+    logic [1:0] column;
+    if (entry < 4'd4) begin
+      row = entry[1:0];
+      column = entry[1:0];
+    end else if (entry < 4'd7) begin
+      row = 2'(entry - 4'd3);
+      column = 2'd0;
+    end else if (entry < 4'd9) begin
+      row = 2'(entry - 4'd5);
+      column = 2'd1;
+    end else begin
+      row = 2'd3;
+      column = 2'd2;
+    end
+    antennas = {row, column};
   endfunction
 
   // launches in the two cycles after a difference is formed
