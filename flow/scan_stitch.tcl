@@ -189,16 +189,35 @@ proc serpentine { groups band_height direction } {
 }
 
 # Chains
-set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-puts $report "# chain port_in port_out flops, then each flop in shift order with its inversions from scan_in"
-dict for {clock chains} [dict get $chain_ports $design] {
-  set by_x [lsort -integer -index 0 [lmap group [dict get $groups $clock] { list [lindex [position $group] 0] $group }]]
+# Each chain's last flop drives its scan_out port, and in functional mode that path is timed against the
+# port's output budget. The top's scan ports stand under its east end, while most of its flops lie in the
+# strips along the engine row, whose outlines take no cell: a chain ending in the north strip reached its
+# port over the engines through one unbuffered stretch (top run tp, -38.5 ps at placement). At the top each
+# chain therefore takes a slice of the strip flops, then a slab of the east end's flops, which it leaves
+# from the slab's lowest band, by the port row. At the engine there is no east end and nothing changes.
+set end_x ""
+if { $design eq "epd_top" } {
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "epd_engine" } {
+      set east [[$inst getBBox] xMax]
+      if { $end_x eq "" || $east > $end_x } {
+        set end_x $east
+      }
+    }
+  }
+  if { $end_x eq "" } {
+    error "scan_stitch: epd_top has no engine to find its east end by"
+  }
+}
+
+# Groups cut into count slices of about equal flops, in ascending x
+proc x_slices { groups count } {
+  set by_x [lsort -integer -index 0 [lmap group $groups { list [lindex [position $group] 0] $group }]]
   set ordered [lmap item $by_x { lindex $item 1 }]
-  set total [flop_count $ordered]
-  set remaining $total
+  set remaining [flop_count $ordered]
   set slices {}
-  for { set index 0 } { $index < [llength $chains] } { incr index } {
-    set target [expr { double($remaining) / ([llength $chains] - $index) }]
+  for { set index 0 } { $index < $count } { incr index } {
+    set target [expr { double($remaining) / ($count - $index) }]
     set slice {}
     while { [llength $ordered] && [flop_count $slice] < $target } {
       lappend slice [lindex $ordered 0]
@@ -207,15 +226,33 @@ dict for {clock chains} [dict get $chain_ports $design] {
     incr remaining -[flop_count $slice]
     lappend slices $slice
   }
+  return $slices
+}
 
-  foreach chain $chains slice $slices {
-    if { ![llength $slice] } {
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "# chain port_in port_out flops, then each flop in shift order with its inversions from scan_in"
+dict for {clock chains} [dict get $chain_ports $design] {
+  set strip_groups {}
+  set end_groups {}
+  foreach group [dict get $groups $clock] {
+    if { $end_x ne "" && [lindex [position $group] 0] >= $end_x } {
+      lappend end_groups $group
+    } else {
+      lappend strip_groups $group
+    }
+  }
+  set slices [x_slices $strip_groups [llength $chains]]
+  set end_slices [x_slices $end_groups [llength $chains]]
+
+  foreach chain $chains slice $slices end_slice $end_slices {
+    if { ![llength $slice] && ![llength $end_slice] } {
       error "scan_stitch: chain $chain of $clock has no flop"
     }
     set half [expr { [llength $slice] / 2 }]
     set path [concat \
       [serpentine [lrange $slice 0 [expr { $half - 1 }]] $band_height 1] \
-      [serpentine [lrange $slice $half end] $band_height -1]]
+      [serpentine [lrange $slice $half end] $band_height -1] \
+      [serpentine $end_slice $band_height -1]]
     set flops [concat {*}$path]
 
     # Chain input, through the buffer that buffer_ports put on the port or a new one

@@ -65,10 +65,10 @@ if { $::env(SYNTH_HIERARCHICAL) } {
   yosys proc
   flatten
   setattr -set keep 1 t:\$dff t:\$adff
-  # memory_dff takes the covariance unit's antenna-pick registers into the ROM that Yosys makes of its
-  # antenna table, so 23 RTL registers have no partner in sign-off's rtl check. Without that merge
-  # (-nordff) the engine placed at -147 ps instead of -53 ps, so the merge stays until the RTL pipelines
-  # the despreading path.
+  # memory_dff stays on (-nordff placed the engine at -147 ps instead of -53 ps, since the ROM read ports
+  # it builds retime the despreading's pilot select). It took the covariance unit's antenna-pick registers
+  # into a ROM until the RTL wrote that table as logic; in the engine, no other ROM read port merges its
+  # output register.
   synth -flatten -run coarse:fine {*}$synth_args
 }
 json -o $::env(RESULTS_DIR)/mem.json
