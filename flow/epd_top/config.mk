@@ -42,6 +42,9 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 # hold paths that the buffer cap leaves miss at the top, and a second hold
 # pass would stop at the same cap.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance and wire length are repaired on the global routes instead,
+# where the detours round the engines show (grt_post.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_post.tcl
 
 # ECO
 # Level edits ahead of the ECO's repair (flow/eco.tcl)
