@@ -162,6 +162,8 @@ image-%:
 	printf 'source flow/lib.tcl\nread_db %s\nsave_layout_image %s\n' $(call results,$*)/$(IMAGE_STAGE).odb runs/$*_$(IMAGE_STAGE).png \
 		| QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit /dev/stdin > build/$*/image.log
 	test -s runs/$*_$(IMAGE_STAGE).png
+	# Committed pictures are 1,600 pixels wide in 64 colours (ImageMagick).
+	convert runs/$*_$(IMAGE_STAGE).png -resize 1600x -colors 64 runs/$*_$(IMAGE_STAGE).png
 
 # Constraints and taps before routing
 # The engine is judged on its placed database, the top (not placed in CI) on its netlist.

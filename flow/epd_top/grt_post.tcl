@@ -26,9 +26,13 @@ set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
 puts "top global route: [format %d $slew_before] slew and [format %d $cap_before] capacitance violations before repair"
 
+# Repair first and legalize and route the touched nets afterwards, as the
+# stock stage does: with the incremental router open during the repair, each
+# batch of new buffers was legalized and routed at once, and run t1 had got
+# through 11,000 of 62,000 nets after eight minutes.
 set_dont_use $weak_buffers
-global_route -start_incremental
 repair_design_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 unset_dont_use $weak_buffers

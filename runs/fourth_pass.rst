@@ -1,0 +1,136 @@
+Fourth pass: engine ROM fix, top scan ends and global-route repair
+===================================================================
+
+Runs of this pass, on a new machine with an empty build folder, so every
+level was rebuilt from the committed files. The engine ran at 8 threads,
+the top at 6.
+
+Engine: antenna picks without a ROM
+-----------------------------------
+
+Sign-off's ``rtl`` item of every engine run so far listed 546 of 5,778
+registers, from 23 RTL registers of the covariance unit's antenna picks
+without a partner. A Yosys session of our own on the engine's
+canonicalized RTLIL, with the flow's own passes (``synth -run :coarse``,
+``proc``, ``flatten``, ``keep`` on every ``$dff``, ``synth -run
+coarse:fine``), printed "merging output FF to cell" on the four read ports
+of the ROM that ``proc_rom`` had made of the ``antennas()`` case table, and
+on no other read port of the engine (the Cholesky unit's pivot and floor
+tables keep their registers: "FF found, but with a mux select that doesn't
+seem to correspond to transparency logic").
+
+The function is now written as logic (7306283). The same session on the new
+RTL converts no switch to a ROM and merges no output register.
+``signoff run signoff/epd_engine.toml --only design,bench``: pass (14 and 15
+items); ``--only coverage,mutants``: pass (coverage 5 of 5, mutants 2 of 2
+in 556 s).
+
+Engine run main (RTL 7306283, flow 169a8d2)
+-------------------------------------------
+
+``make finish-epd_engine FLOW_VARIANT=main`` from synthesis, 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's reports)
+     - this pass
+     - run main of the second pass
+   * - detailed place, WNS / TNS
+     - -44.3 ps / -3.53 ns
+     - -52.7 ps / -3.84 ns
+   * - clock tree, repaired, WNS / TNS
+     - -110.9 ps / -14.5 ns
+     - -114.9 ps
+   * - global route, repaired, WNS
+     - -0.24 ps
+     - -11.6 ps
+   * - finish, WNS / TNS
+     - -5.69 ps / -6.0 ps
+     - -14.7 ps / -50 ps
+
+Detailed routing took eight iterations to 0 violations at about 21 GB.
+``signoff run signoff/epd_engine.toml -D variant=main --only timing``:
+setup -5.7 ps at SS on two endpoints
+(``cov.gen_launch[0].row_antenna[3]`` into a lane multiplier), hold +0.26
+ps, 39 pins over the 320 ps slew limit at SS (worst 336 ps); clocks,
+constrained, sdc, exceptions, corners and parasitics pass. The engine's
+views (``make abstract-epd_engine ENGINE_VARIANT=main``) give a mean clock
+latency of 275.7 ps (237 to 322 ps over 5,772 registers).
+
+Top: placement on placed engine views (run tp)
+----------------------------------------------
+
+While the engine routed, the top was synthesized and placed on views
+written from the engine's placed database (a copy of engine run main up to
+placement, ``ABSTRACT_STAGE=3_place``, as CI does). It placed at WNS -38.5 ps;
+the worst path ran from ``u_parser.token_data[77]``, the last flop of scan
+chain 1, in the north strip, to ``scan_out[1]`` under the east end, with
+one stretch over the engines of 155 ps and 468 ps of slew, against the
+port's 500 ps output budget. The scan stitcher now ends the top's chains in
+the east end (next section). The run's clock tree stage is no guide: a
+placed engine's views carry no tree, so the engine taps arrived at 1,148 ps
+and the balance added 1,878 padding stages; it was stopped there.
+
+Top scan chains end by their ports
+----------------------------------
+
+Each top chain now takes a slice of the strip flops and then a slab of the
+east end's flops, leaving from the slab's lowest band (169a8d2). Applied to
+run tp's placement in a session of our own, the last flops of chains 1 to
+3 stand 175 to 203 um from their ports, inside the east end; chain 0
+(``clk_fe``) ends in the south strip, whose ports have a 4 ns period. The
+engine's chains are unchanged.
+
+Top run t1: placement (issue of the trial netlist)
+--------------------------------------------------
+
+``make place-epd_top FLOW_VARIANT=t1 ENGINE_VARIANT=main`` on the routed
+views of engine run main: detailed placement at WNS -17.1 ps, TNS -37 ps
+(worst path ``u_router.pointer1[1]`` to ``u_parser.config_dropped[3]``),
+``clk_fe`` met (minimum period 2,088 ps against 4,069), utilization 53%.
+Top run main of the second pass had placed at -56.7 ps.
+
+Engine run eco: SIGNOFF PASS
+----------------------------
+
+``make eco-epd_engine FLOW_VARIANT=eco ECO_FROM=main`` on sign-off's
+extracted parasitics of run main: ``repair_design`` 4 buffers on 4 nets,
+``repair_timing`` 30 cells resized for setup (16 endpoints) and 206 hold
+buffers (181 endpoints); incremental detailed routing to 0 violations; the
+flow's final report WNS 0.
+
+The first whole ``signoff run signoff/epd_engine.toml -D variant=eco
+--record`` failed on one item only: ``rtl`` now matched every register,
+and sign-off asked for the pending row to go ("nothing fails under the
+pending row epd_engine:rtl:registers: remove the row"). With the row
+removed, the same command::
+
+   SIGNOFF PASS epd_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (engine run eco, this pass)
+     - value
+   * - setup slack, SS / TT / FF
+     - +11.6 / +106.2 / +147.7 ps
+   * - hold slack, SS / TT / FF
+     - +31.5 / +21.0 / +8.5 ps
+   * - power (workload, TT)
+     - 33.3 mW (22.2 mW of it the SRAMs, an estimate)
+   * - IR drop
+     - 0.147% (1.03 mV), an estimate on the SRAMs' stated power
+   * - clock latency / skew / clock slew, SS
+     - 291.4 ps / 79.8 ps / 54.6 ps
+   * - synthesized cells, placed cells, utilization
+     - 53,467, 65,901, 58.3%
+   * - mutants caught, all / control
+     - 86.7% / 90.0%
+   * - DRC (52 of 260 windows), LVS, routing
+     - pass
+
+Own checks on the same outputs: ``make scan-shift-epd_engine``, 4 chains,
+5,772 of 5,772 scan flops, SCAN SHIFT PASS; ``scripts/cell_list.py report``
+on the final netlist, 65,901 logic instances, 0 unapproved, SLVT 9.1%,
+PASS.
