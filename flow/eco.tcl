@@ -50,8 +50,22 @@ if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
 }
 
 # Slew and long nets first: the top reached its first sign-off with 275 pins over the slew limit, on nets
-# that no repair had seen on extracted parasitics.
+# that no repair had seen on extracted parasitics. A level may hold back weak buffers for this repair
+# (ECO_REPAIR_HOLD_BACK, patterns of library cells): the top's ECO of run ct2f put a BUFx2 ahead of a net
+# across an engine channel, where no buffer can follow it.
+set hold_back {}
+if {[info exists ::env(ECO_REPAIR_HOLD_BACK)] && $::env(ECO_REPAIR_HOLD_BACK) ne ""} {
+  set hold_back [get_lib_cells $::env(ECO_REPAIR_HOLD_BACK)]
+  if {[llength $hold_back] == 0} {
+    utl::error FLW 982 "ECO_REPAIR_HOLD_BACK matches no library cell"
+  }
+  set_dont_use $hold_back
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+if {[llength $hold_back]} {
+  unset_dont_use $hold_back
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 repair_timing -setup -setup_margin $margin -sequence "unbuffer,sizeup,swap,buffer"

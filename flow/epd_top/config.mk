@@ -49,3 +49,6 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_post.tcl
 # ECO
 # Level edits ahead of the ECO's repair (flow/eco.tcl)
 export ECO_PRE_TCL = $(LEVEL_DIR)/eco_pre.tcl
+# Buffers that the slew repairs of the global route stage and of the ECO leave
+# out: a BUFx2 ahead of a net across an engine channel made run ct2f worse.
+export ECO_REPAIR_HOLD_BACK = */BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*

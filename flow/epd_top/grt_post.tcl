@@ -16,9 +16,9 @@
 
 source $::env(PROJECT_DIR)/flow/lib.tcl
 
-set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+set weak_buffers [get_lib_cells $::env(ECO_REPAIR_HOLD_BACK)]
 if {[llength $weak_buffers] == 0} {
-  utl::error FLW 990 "no BUFx2 or BUFx3 cells found to hold back"
+  utl::error FLW 990 "ECO_REPAIR_HOLD_BACK matches no library cell"
 }
 
 estimate_parasitics -global_routing

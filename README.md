@@ -91,6 +91,15 @@ waits for the first flush. With it the engine's design, bench and gate
 simulation pass (`--only`, engine run eco2) and the top's gate simulation
 passes 24 of 24 (`--only gatesim`, top run ct2).
 
+One functional-form change followed, for the report line of the engine's
+`rtl` check ("546 of 5778 registers' next states differ from the RTL", 23
+RTL registers without a partner): the covariance unit's `antennas()` table
+is written as logic instead of a case table (7306283). Yosys had made the
+table a ROM and taken the antenna-pick registers into its read ports. The
+function is the same; the engine's design, bench, coverage and mutants pass
+on it, and engine run eco of the fourth pass, built on it, matches every
+register and signs off (`runs/fourth_pass.rst`).
+
 ## Layout of the repository
 
 | folder | contents |
