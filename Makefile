@@ -163,7 +163,7 @@ image-%:
 		| QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit /dev/stdin > build/$*/image.log
 	test -s runs/$*_$(IMAGE_STAGE).png
 	# Committed pictures are 1,600 pixels wide in 64 colours (ImageMagick).
-	convert runs/$*_$(IMAGE_STAGE).png -resize 1600x -colors 64 runs/$*_$(IMAGE_STAGE).png
+	convert runs/$*_$(IMAGE_STAGE).png -resize '1600x>' -colors 64 runs/$*_$(IMAGE_STAGE).png
 
 # Constraints and taps before routing
 # The engine is judged on its placed database, the top (not placed in CI) on its netlist.

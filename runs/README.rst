@@ -365,6 +365,61 @@ corner).
      - 0
      - 49,315
      - -
+   * - main (pass 4)
+     - engine
+     - 7306283
+     - finish (flow)
+     - -5.69
+     - -0.006
+     - 0 violations
+     - 0
+     - 0
+     - 53,467
+     - -
+   * - eco (pass 4)
+     - engine
+     - 7306283
+     - sign-off, extracted
+     - +11.6
+     - 0
+     - +8.5 ps (FF)
+     - 0
+     - 0
+     - 53,467
+     - 7,889
+   * - tp
+     - top
+     - 7306283
+     - detailed place (placed engine views)
+     - -38.5
+     - -0.19
+     - n/a
+     - n/a
+     - n/a
+     - 49,315
+     - -
+   * - t1
+     - top
+     - 7306283
+     - detailed place
+     - -17.1
+     - -0.037
+     - n/a
+     - n/a
+     - n/a
+     - 49,308
+     - -
+   * - t1
+     - top
+     - 7306283
+     - sign-off, extracted
+     - -284.6
+     - -87.1
+     - -23.1 ps (FF)
+     - 0
+     - 0
+     - 49,308
+     - 8,722
 
 The records:
 
@@ -383,3 +438,6 @@ The records:
   the top on its own clock tree.
 - ``third_pass.rst``: the engine with ``-nordff``, the top's clock gates
   moved to their registers, the bump map, and the top's ECO.
+- ``fourth_pass.rst``: the engine's antenna table as logic and its
+  sign-off (PASS), the top's scan chain ends, the repair on global-route
+  parasitics, top runs tp and t1 and the top's sign-off.

@@ -134,3 +134,98 @@ Own checks on the same outputs: ``make scan-shift-epd_engine``, 4 chains,
 5,772 of 5,772 scan flops, SCAN SHIFT PASS; ``scripts/cell_list.py report``
 on the final netlist, 65,901 logic instances, 0 unapproved, SLVT 9.1%,
 PASS.
+
+Top run t1: tree, global route, routing
+---------------------------------------
+
+Clock tree stage (tree of 7b55559 and later, engine latency 275.7 ps from
+engine run main's views): 60 clock gates moved to their registers, 20 spine
+nodes, 76 taps and 4 engine taps; groups before padding from 163 to 706 ps,
+the latest the record queue's clock gates ``_85864_`` and ``_85865_`` (128
+registers each, northeast corner): 324 ps along the south spine to the east
+end, 160 ps up the east riser, the tap and the gate, then four levels of the
+builder's buffers under the gate. Engine taps at 389 to 588 ps. 540 padding
+stages (ct2: 472). After the tree: 114 buffers on 101 slew-violating nets,
+setup repaired to -186.7 ps on the reset input only (3 endpoints), 10,314
+hold buffers with none left. ORFS writes its "cts final" report before the
+level's POST_CTS_TCL, so that report's -612 ps (budgets not yet on the
+tree) is not the stage's result.
+
+Global route: the new repair (``flow/epd_top/grt_post.tcl``) counted 127
+slew violations on global-route parasitics and inserted 181 buffers on 154
+nets (828 s, single-threaded); 101 remained after it. A first attempt with
+the incremental router opened before the repair had got through 11,000 of
+62,000 nets in eight minutes and was stopped; the repair now runs first.
+
+Detailed routing (10 threads): 0 violations, 62 minutes, 28.4 GB peak. The
+flow's final report: WNS -284.6 ps, TNS -87.1 ns (run ct2: -410 ps, -105
+ns). The final stage and the GDS were written on the views and layout of
+engine run eco (``do-finish do-gds`` with ``ENGINE_VARIANT=eco``): the
+engine's ECO changes no pin, outline or blockage.
+
+Top run t1: the whole sign-off
+------------------------------
+
+``signoff run signoff/epd_top.toml -D variant=t1 -D engine_variant=eco -j
+10 --record``::
+
+   SIGNOFF FAIL epd_top (not signed off): 23 passed; failed: ir, levels;
+   open: rtl, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run ct2
+     - run t1
+   * - setup, func, SS
+     - -410 ps, 709 endpoints, 105 ns
+     - -284.6 ps, 639 endpoints, 87.1 ns
+   * - setup, func, TT
+     - -151 ps
+     - -16.6 ps, 35 endpoints
+   * - hold, func, FF
+     - -58 ps, 40 endpoints
+     - -23.1 ps, 95 endpoints (and -2.8 ps at SS on one scan input)
+   * - slew, func, SS
+     - 233 pins, worst 1.21 ns
+     - 127 pins, worst 1.014 ns
+   * - register clock pins over 60 ps at TT
+     - 38, worst 176 ps
+     - 80, worst 152.5 ps
+   * - IR drop, VSS
+     - pass on the workload
+     - 2.199% (15.4 mV) at engine 3
+   * - rtl, registers
+     - 3,770 of 7,690
+     - 4,419 of 7,701
+   * - levels
+     - fail (engine run eco of the second pass)
+     - only the stale pending row failed ("nothing fails under the pending
+       row epd_top:levels: remove the row"); removed
+   * - gatesim, drc, lvs, routing, equiv, bench, mutants, power
+     - gatesim failed, rest pass
+     - pass (drc in 2,644 s)
+
+The worst setup path starts at ``u_reset_core.u_sync.sync_hold[1]`` (south
+strip, x 165 um) and reaches ``u_config_banks.shadow[217]`` in the north
+strip: one BUFx16f drives a 37.7 fF net across the engine row with 162 ps
+of wire delay and 489 ps of slew, and the reset then fans out through
+buffers of 43 to 64 loads with up to 146 ps of slew. The synchronous reset
+of the whole top leaves one synchronizer in one cycle; a registered
+distribution stage beside each region's loads would take that crossing out
+of the cycle, and needs an RTL change and the reset tests again. Power:
+161.9 mW on the top workload, each engine at its run's 33.33 mW (estimate).
+
+Top: the rtl check, a probe
+---------------------------
+
+``signoff run signoff/epd_top.toml --only rtl`` on the floorplanned netlist
+of run tp (a probe, 342 s) gave the same picture as the routed runs: 4,422
+of 7,704 registers differ, 1,857 RTL registers and 1,849 netlist registers
+without a partner, among them registers of the same name on both sides
+(``u_collector.aborted[0]``, ``u_decoder.gather.soft_buffer.stream0[0][0]``),
+and the first differing registers at the tone FIFO's read side
+(``stage_entry``, ``read_count``, ``read_gray``). A Yosys session of our own
+showed no output register merged into a ROM at the top (unlike the engine);
+its FSMs are recoded one-hot. The cause is not found.

@@ -11,12 +11,15 @@ status record per subframe leave on a 128-bit valid/ready port. It is built
 in ASAP7 on an approved cell list for 900 MHz at SS, as a top (`epd_top`)
 with four copies of a hardened engine (`epd_engine`) and 19 SRAMs.
 
-**Status: not signed off.** The engine is routed, repaired by a scripted
-ECO (run eco2), and its full `signoff run` is OPEN on one listed item
-(`rtl`). The top is routed on its own clock tree with a GDS (run ct2) and
-repaired by the same ECO script; its misses are listed: timing, clock-pin
-slew, IR, slew, `rtl` and the engine's level (see Open items). The RTL is
-frozen at 4c248b5, with one assertion-only change since.
+**Status: the engine is signed off; the top is not.** The engine (run eco
+of the fourth pass: rebuilt from synthesis, routed, repaired by the
+scripted ECO) passes its whole `signoff run`: SIGNOFF PASS, 27 checks. The
+top (run t1) is placed, given its own clock tree, routed on the views of
+engine run main and finished with the layout and views of engine run eco;
+its whole `signoff run` is listed below, with its misses in
+`signoff/pending`: setup, hold, slew, clock-pin slew, IR drop and `rtl`.
+The RTL is frozen at 4c248b5, with two assertion-only changes and one
+change of form (the engine's antenna table) since.
 
 ![Routed top: four engines in a row, the east end and its three SRAMs](runs/epd_top_route.png)
 
@@ -25,47 +28,48 @@ frozen at 4c248b5, with one assertion-only change since.
 ## Targets and results
 
 Figures name the run that gave them; runs are recorded in `runs/` and
-listed in `runs/README.rst`. Engine figures come from run eco2 (engine run
-main of flow 03a8079, then `make eco-epd_engine FLOW_VARIANT=eco2
-ECO_FROM=main` with the approved cell list held) and its `signoff run`. The
-top's come from run ct2 (the placement of its run main, the clock tree of
-7b55559, engine views of run eco) and its `signoff run`
-(`runs/third_pass.rst`).
+listed in `runs/README.rst`. Engine figures come from run eco of the
+fourth pass (engine run main of RTL 7306283, then `make eco-epd_engine
+FLOW_VARIANT=eco ECO_FROM=main`) and its `signoff run`. The top's come from
+run t1 (placement, clock tree and routing on the views of engine run main,
+final stage and GDS on those of engine run eco) and its `signoff run`
+(`runs/fourth_pass.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine, full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (RTL of 8bc679c), `rtl` open (546 of 5,778 registers unmatched, `signoff/pending`) | engine run eco2 |
-| clk_core setup, engine | 0 at SS, 1.1111 ns | +7.3 ps (signoff, extracted; -14.7 ps before the ECO) | engine runs eco2, main |
-| hold, engine | 0 at every corner | +14.1 ps (signoff) | engine run eco2 |
-| unapproved cells after the ECO | 0 | 0 (run eco, the ECO without the cell list, had 204) | `scripts/cell_list.py report`, engine run eco2 |
-| engine DRC, LVS, routing | clean | pass (deck on 52 of 260 windows; LVS by metal trace, no ASAP7 deck) | engine run eco2 |
-| engine power | estimate | 33.3 mW at TT on the engine workload (estimate, typical-only Liberty) | engine run eco2 |
-| engine IR drop | 0.5% | 0.147% over its M6 supply pins | engine run eco2 |
-| engine clock | skew and insertion within both levels' budget | 80 ps skew, 302 ps latency at SS, 53 ps clock slew | engine run eco2 |
-| engine placed timing | about 5% of the period | -52.7 ps (4.7%), TNS -3.84 ns | engine run main |
-| engine gate simulation | all runs | 24 of 24 | engine run eco2 |
-| engine scan chains | shift through every chain | 4 chains of 1,441 flops, 5,764 of 5,764 flops, pass | `make scan-shift-epd_engine`, engine run eco2 |
-| top, full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass (drc, lvs, routing, equiv, bench, mutants, coverage, crossings, power, sdc among them); gatesim failed on an engine assertion fixed since (24 of 24 in a `--only gatesim` run), ir passed under a stale pending row, levels failed (the engine inside is run eco, see Open items); rtl, slack, clocks, electrical open as listed in `signoff/pending` | top run ct2, engine run eco |
-| top placed timing | about 5% of the period | -56.7 ps (5.1%), TNS -0.37 ns | top run main |
-| clk_core setup, top | 0 at SS | -410 ps, 709 endpoints (signoff, extracted; run main -487 ps, 2,141 endpoints) | top run ct2 |
-| hold, top | 0 at every corner | -58 ps at FF over 40 endpoints, -28 ps at TT (signoff), after 9,816 hold buffers; flat timing across both levels: +14.4 ps at SS, -58.0 ps at FF (engines of run eco2) | top run ct2, `make flat-timing` |
-| DCI port registers from the mean clock arrival | 5% of the period | pass (run main: 97 ps) | top run ct2 |
-| clk_core insertion, both levels | 595 ps | 687.7 ps at SS, 490.8 ps at FF: not met at SS (run main 921.7 ps) | `make clock-tree`, top run ct2 |
-| clk_core skew, both levels | 100 ps | 129.8 ps at SS, 131.0 ps at FF over 31,908 registers: not met (run main 266.5 ps) | `make clock-tree`, top run ct2 |
-| top IR drop | 2.0% | pass in the full `signoff run` on the workload's activity; `--only ir` without it read VSS 2.20% at engine 3 (run main: VSS 2.72% at the east SRAM) | top run ct2 |
-| top scan chains | shift through every chain | 20 of 20 chains, 32,561 of 32,561 scan flops, pass | `scripts/scan_shift.py`, top run ct2 |
-| candidate reporting latency | 40 us | 26.7 us (worst search space, N_RB = 100) | `signoff --only bench`, workload |
+| engine, full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`rtl` now matches every register) | engine run eco |
+| clk_core setup, engine | 0 at SS, 1.1111 ns | +11.6 ps (signoff, extracted; -5.7 ps before the ECO) | engine runs eco, main |
+| hold, engine | 0 at every corner | +8.5 ps at FF (signoff) | engine run eco |
+| unapproved cells after the ECO | 0 | 0 of 65,901 instances, SLVT 9.1% | `scripts/cell_list.py report`, engine run eco |
+| engine DRC, LVS, routing | clean | pass (deck on 52 of 260 windows; LVS by metal trace, no ASAP7 deck) | engine run eco |
+| engine power | estimate | 33.3 mW at TT on the engine workload (estimate, typical-only SRAM Liberty) | engine run eco |
+| engine IR drop | 0.5% | 0.147% over its M6 supply pins (estimate, SRAM power as stated) | engine run eco |
+| engine clock | skew and insertion within both levels' budget | 79.8 ps skew, 291.4 ps latency at SS, 54.6 ps clock slew | engine run eco |
+| engine placed timing | about 5% of the period | -44.3 ps (4.0%), TNS -3.53 ns | engine run main |
+| engine gate simulation | all runs | 24 of 24 | engine run eco |
+| engine scan chains | shift through every chain | 4 chains, 5,772 of 5,772 flops, pass | `make scan-shift-epd_engine`, engine run eco |
+| top, full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass (drc, lvs, routing, equiv, gatesim, bench, mutants, coverage, crossings, power, sdc, constrained among them); ir failed (VSS 2.199%) and levels failed only on its stale pending row (removed since); rtl, slack, clocks, electrical open as listed in `signoff/pending` | top run t1, engine run eco |
+| top placed timing | about 5% of the period | -17.1 ps (1.5%), TNS -37 ps; `clk_fe` met | top run t1 |
+| clk_core setup, top | 0 at SS | -284.6 ps, 639 endpoints, 87.1 ns (run ct2: -410 ps, 709 endpoints) | top run t1 |
+| hold, top | 0 at every corner | -23.1 ps at FF over 95 endpoints, -2.8 ps at SS on one (run ct2: -58 ps at FF) | top run t1 |
+| top slew | 320 ps | 127 pins over at SS, worst 1.014 ns (run ct2: 233, 1.21 ns) | top run t1 |
+| register clock-pin slew | 60 ps at TT | 80 pins over, worst 152.5 ps (run ct2: 38) | top run t1 |
+| clk_core insertion, both levels | 595 ps | latest group 706 ps at the tree stage (estimate); `make clock-tree` not run on t1: run ct2 687.7 ps at SS | top runs t1, ct2 |
+| clk_core skew, both levels | 100 ps | not measured on t1; run ct2 129.8 ps at SS | `make clock-tree`, top run ct2 |
+| top IR drop | 2.0% | VSS 2.199% at engine 3, VDD passes: not met | top run t1 |
+| top scan chains | shift through every chain | run ct2: 20 of 20 chains, 32,561 flops, pass; t1 (new chain ends) not shifted | `scripts/scan_shift.py`, top run ct2 |
+| candidate reporting latency | 40 us | 26.7 us (worst search space, N_RB = 100) | top bench, top run t1's sign-off |
 | engine slot, two pairs | 1,846 cycles (N_RB = 6) | 1,548 cycles | engine bench |
 | factorization | 48 cycles | 34 cycles, asserted on every factorization | engine bench |
 | coverage | 90% lines and branches | engine 100% / 100%, top 99.96% / 99.45% | CI, runs/verification.rst |
-| mutants | 85% all, 70% control | engine 26/30, 18/20; top 26/30, 19/20 | CI, runs/verification.rst |
-| unapproved cells | 0 | 0 in both synthesized netlists and in the routed netlists of engine run eco2 and top run ct2 | `scripts/cell_list.py report` |
-| SLVT share | 28% per level | 0% after synthesis; 7.5% in the routed engine of run fix | `scripts/cell_list.py report` |
+| mutants | 85% all, 70% control | engine 86.7% / 90.0% (run eco); top passes | signoff runs of engine eco and top t1 |
+| unapproved cells | 0 | 0 in both synthesized netlists and in the routed engine of run eco | `scripts/cell_list.py report` |
+| SLVT share | 28% per level | 0% after synthesis; 9.1% in the routed engine of run eco | `scripts/cell_list.py report` |
 | engine starting utilization | 54% | 54% at the floorplan | `make check-floorplan` |
-| top starting utilization | 52% | 52.5% | `make check-floorplan` |
+| top starting utilization | 52% | 53% after placement (run t1) | flow report |
 | channels between engines | at most 12 um, plain | 12.0 um, rows removed | `make check-floorplan` |
-| engine size | 56,000 cells (limit) | 54,672 synthesized cells | engine run eco |
-| top own logic | 16,000 cells planned | 49,315 synthesized instances with the engines as boxes (R10) | top run main |
+| engine size | 56,000 cells (limit) | 53,467 synthesized cells | engine run eco |
+| top own logic | 16,000 cells planned | 49,308 synthesized instances with the engines as boxes (R10) | top run t1 |
 
 ## RTL freeze
 
@@ -151,40 +155,35 @@ rebuilt with `python3 tests/gen_cases.py`.
 
 ## Open items
 
-- The top's `signoff run` on run ct2 is open on listed misses
-  (runs/third_pass.rst, `signoff/pending`): setup -410 ps over 709
-  endpoints, most of them on long nets that the flow never repaired on
-  extracted parasitics (233 pins over the slew limit, worst 1.21 ns); hold
-  -58 ps at FF; 38 register clock pins over 60 ps of slew on leaves that
-  span up to 120 um; its `rtl` check loses
-  1,852 RTL registers. The ECO of run ct2 (run ct2f: slew repair, reset
-  synchronizers beside their pins, split clock leaves, setup and hold) came
-  out worse (flow's report -707 ps against -410 ps): its slew repair put a
-  BUFx2 ahead of a net that crosses a channel between the engines. Run ct2
-  stays the top's best database. A first ECO (ct2e) ran without the cell
-  list and put 1,216 barred hold buffers into the top; it is not used.
-- The top of run ct2 holds the engine of run eco, whose ECO ran without the
-  cell list (204 unapproved instances); the engine signed off alone is run
-  eco2, the same ECO with the list held. The top has not been rebuilt on it.
-- The top's clock tree reaches 687.7 ps at SS against the specification's
-  595 ps and spreads the registers of both levels over 130 ps against 100
-  ps. The engine's own tree spreads its registers over 84 ps and its
-  earliest registers are the earliest of the whole tree; the north strip is
-  fed through a 200 um riser in a channel without cells. The `rst_core_n`
-  input, whose budget counts from the mean clock arrival, misses its
-  one-period bound by 80.5 ps in run ct2 (487 ps in run main).
-- The engine's `rtl` check: Yosys makes a ROM of the covariance unit's
-  antenna table and takes the antenna-pick registers into it, so 546 of
-  5,778 registers cannot be matched (`signoff/pending`). Synthesis without
-  that merge (`-nordff`, engine run r3) placed the engine at -147 ps, so the
-  flow keeps the merge until the despreading path gets a pipeline stage.
-- `make signoff` now routes each level, signs it off, runs its ECO and signs
-  that off, with the top on the engine's ECO variant. It was not run from a
-  clean checkout in this pass; the variants judged here (engine main and
-  eco2, top ct2 and its ECO) were run by their own targets.
-- The top placed at -56.7 ps against the -55 ps line of about 5% (run main);
-  the top was not placed again in this pass.
-- The top's own logic synthesizes to 49,315 instances against the planned
+- The top's `signoff run` on run t1 is open on listed misses
+  (`signoff/pending`, runs/fourth_pass.rst). Setup -284.6 ps at SS over 639
+  endpoints: the worst paths leave the `rst_core_n` synchronizer in the
+  south strip and reach the north strip's registers over one net across
+  the engine row (162 ps of wire, 489 ps of slew) that no buffer can
+  split. The synchronous reset needs a registered distribution near its
+  loads (an RTL change, not made). Hold -23.1 ps at FF over 95 endpoints;
+  127 pins over the slew limit (233 in run ct2) after the new repair on
+  global-route parasitics; 80 register clock pins over 60 ps; VSS drop
+  2.199% at engine 3 against 2%; `rtl` unmatched as listed.
+- The top's ECO on run t1 (run t1e, `make eco-epd_top FLOW_VARIANT=t1e
+  ECO_FROM=t1 ENGINE_VARIANT=eco`) was started after the sign-off and had
+  not been judged when this was written; see runs/fourth_pass.rst.
+- The top's clock tree: the latest groups at the tree stage are the record
+  queue's clock gates in the northeast corner at 706 ps against the
+  specification's 595 ps; the south spine alone takes 324 ps to the east
+  end, and the builder puts four levels under a gate of 128 registers. The
+  `rst_core_n` input, whose budget counts from the mean clock arrival,
+  misses its one-period bound by about 116 ps (flow's report).
+- The top was placed and routed on the views of engine run main and
+  finished on engine run eco's; the ECO changes no pin, outline or
+  blockage of the engine, and sign-off's `levels` check passed the engine
+  inside once its stale pending row was removed. `make signoff` builds the
+  top on the engine's ECO variant from the start; it was not run from a
+  clean checkout in this pass.
+- `make own-checks` (flat timing, clock tree, scan shift of the top) was
+  not run on top run t1; the figures of run ct2 stand in the table above
+  where marked.
+- The top's own logic synthesizes to 49,308 instances against the planned
   16,000 (R10); the `size` check at the top passes on it.
 - The engine writes its L factor to the covariance SRAM and never reads it
   back, which costs a write for no output and leaves one mutant that no
@@ -192,6 +191,3 @@ rebuilt with `python3 tests/gen_cases.py`.
 - The top bench leaves one FIFO mutant alive (the output register's hold
   when the parser stalls), and its model of the capture ignores a beat on
   the first `clk_fe` edge after `rst_fe_n` falls (runs/verification.rst).
-- The engine's IR drop is judged over its own M6 supply pins; the top's
-  drop with the bump map of the floorplan (`signoff/epd_top.bumps.toml`)
-  and each engine's power (S6) waits for the routed top.
