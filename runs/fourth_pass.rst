@@ -229,3 +229,41 @@ and the first differing registers at the tone FIFO's read side
 (``stage_entry``, ``read_count``, ``read_gray``). A Yosys session of our own
 showed no output register merged into a ROM at the top (unlike the engine);
 its FSMs are recoded one-hot. The cause is not found.
+
+Top run t1: own checks
+----------------------
+
+On run t1's sign-off outputs with engine run eco's (``TOP_SIGNOFF`` a copy
+of the t1 sign-off folder):
+
+- ``make clock-tree-SS``::
+
+     CLOCK clk_core SS  insertion  693.1 ps (limit 595)  skew  108.5 ps (limit 100)
+     CLOCK TREE FAIL SS
+
+  (run ct2: 687.7 ps and 129.8 ps). The FF corner was not run: make stopped
+  at the SS failure.
+- ``make flat-timing-func-SS``::
+
+     FLAT func  SS  setup WNS   -284.6 ps TNS   -87148.7 ps  hold WNS     -2.8 ps TNS       -2.8 ps
+
+  equal to sign-off's figures; the FF corner was not run.
+- ``make scan-shift-epd_top`` (20 chains, 32,593 scan flops, the new chain
+  ends) was stopped by the session's own 30-minute time-out before it
+  reported: the top's chains are not shifted on run t1. Run ct2's stitch
+  passed; this one is unchecked.
+
+Top run t1e: ECO
+----------------
+
+``make eco-epd_top FLOW_VARIANT=t1e ECO_FROM=t1 ENGINE_VARIANT=eco``
+(5 threads, started beside the sign-off, stopped once when free memory ran
+low, started again after it): the reset synchronizers' first stages moved
+beside their pins, 8 clock leaves split (spans of 76 to 218 um),
+``repair_design`` with BUFx2 and BUFx3 held back found 171 slew violations
+and inserted 161 buffers on 168 nets, ``repair_timing`` resized 34 cells up
+for 80 setup endpoints and inserted 1,300 hold buffers for 1,163 endpoints;
+1,469 instances added, 5,885 nets rerouted, detailed routing to 0
+violations. The flow's final report: WNS -271.1 ps, TNS -80.2 ns, 0 hold
+violations, 137 slew violations (run t1: -284.6 ps, -87.1 ns, 46 hold and
+127 slew violations).
