@@ -54,10 +54,10 @@ final stage and GDS on those of engine run eco) and its `signoff run`
 | hold, top | 0 at every corner | -23.1 ps at FF over 95 endpoints, -2.8 ps at SS on one (run ct2: -58 ps at FF) | top run t1 |
 | top slew | 320 ps | 127 pins over at SS, worst 1.014 ns (run ct2: 233, 1.21 ns) | top run t1 |
 | register clock-pin slew | 60 ps at TT | 80 pins over, worst 152.5 ps (run ct2: 38) | top run t1 |
-| clk_core insertion, both levels | 595 ps | latest group 706 ps at the tree stage (estimate); `make clock-tree` not run on t1: run ct2 687.7 ps at SS | top runs t1, ct2 |
-| clk_core skew, both levels | 100 ps | not measured on t1; run ct2 129.8 ps at SS | `make clock-tree`, top run ct2 |
+| clk_core insertion, both levels | 595 ps | 693.1 ps at SS: not met (run ct2 687.7 ps); FF not run | `make clock-tree-SS`, top run t1 |
+| clk_core skew, both levels | 100 ps | 108.5 ps at SS: not met (run ct2 129.8 ps) | `make clock-tree-SS`, top run t1 |
 | top IR drop | 2.0% | VSS 2.199% at engine 3, VDD passes: not met | top run t1 |
-| top scan chains | shift through every chain | run ct2: 20 of 20 chains, 32,561 flops, pass; t1 (new chain ends) not shifted | `scripts/scan_shift.py`, top run ct2 |
+| top scan chains | shift through every chain | run ct2: 20 of 20 chains, 32,561 flops, pass; run t1 (new chain ends): stopped by a 30-minute time-out before it reported, unchecked | `scripts/scan_shift.py` |
 | candidate reporting latency | 40 us | 26.7 us (worst search space, N_RB = 100) | top bench, top run t1's sign-off |
 | engine slot, two pairs | 1,846 cycles (N_RB = 6) | 1,548 cycles | engine bench |
 | factorization | 48 cycles | 34 cycles, asserted on every factorization | engine bench |
@@ -166,8 +166,9 @@ rebuilt with `python3 tests/gen_cases.py`.
   global-route parasitics; 80 register clock pins over 60 ps; VSS drop
   2.199% at engine 3 against 2%; `rtl` unmatched as listed.
 - The top's ECO on run t1 (run t1e, `make eco-epd_top FLOW_VARIANT=t1e
-  ECO_FROM=t1 ENGINE_VARIANT=eco`) was started after the sign-off and had
-  not been judged when this was written; see runs/fourth_pass.rst.
+  ECO_FROM=t1 ENGINE_VARIANT=eco`) routed clean; the flow's report reads
+  WNS -271.1 ps, 0 hold and 137 slew violations. It has no whole
+  `signoff run`; see runs/fourth_pass.rst.
 - The top's clock tree: the latest groups at the tree stage are the record
   queue's clock gates in the northeast corner at 706 ps against the
   specification's 595 ps; the south spine alone takes 324 ps to the east
@@ -180,9 +181,9 @@ rebuilt with `python3 tests/gen_cases.py`.
   inside once its stale pending row was removed. `make signoff` builds the
   top on the engine's ECO variant from the start; it was not run from a
   clean checkout in this pass.
-- `make own-checks` (flat timing, clock tree, scan shift of the top) was
-  not run on top run t1; the figures of run ct2 stand in the table above
-  where marked.
+- Own checks on top run t1: clock tree and flat timing at SS only (FF not
+  run); the scan shift of the top's new chains was stopped by a 30-minute
+  time-out before it reported, so the new chain order is not yet shifted.
 - The top's own logic synthesizes to 49,308 instances against the planned
   16,000 (R10); the `size` check at the top passes on it.
 - The engine writes its L factor to the covariance SRAM and never reads it
