@@ -267,3 +267,31 @@ for 80 setup endpoints and inserted 1,300 hold buffers for 1,163 endpoints;
 violations. The flow's final report: WNS -271.1 ps, TNS -80.2 ns, 0 hold
 violations, 137 slew violations (run t1: -284.6 ps, -87.1 ns, 46 hold and
 127 slew violations).
+
+``signoff run signoff/epd_top.toml -D variant=t1e -D engine_variant=eco
+--only slack,electrical,clocks`` (its own ``--out``; not a whole run, so no
+verdict): SIGNOFF PARTIAL, open slack, clocks, electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run t1
+     - run t1e (ECO)
+   * - setup, func, SS
+     - -284.6 ps, 639 endpoints, 87.1 ns
+     - -271.1 ps, 676 endpoints, 80.8 ns (``u_tone_fifo.stage_entry[1]`` to
+       ``u_parser.config_dropped[4]``)
+   * - other slack items (setup TT, FF; hold at every corner)
+     - TT setup -16.6 ps, hold -23.1 ps FF, -2.8 ps SS
+     - pass (35 of 36 items)
+   * - slew, func, SS
+     - 127 pins, worst 1.014 ns
+     - 137 pins, worst 1.061 ns
+   * - register clock pins over 60 ps at TT
+     - 80, worst 152.5 ps
+     - 50, worst 170.9 ps (``u_reset_core.u_sync.sync_meta``, moved beside
+       its pin by the ECO)
+
+The ECO clears hold and TT setup and halves nothing else; run t1 stays the
+top's signed-off record until run t1e has a whole run.

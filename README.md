@@ -167,8 +167,10 @@ rebuilt with `python3 tests/gen_cases.py`.
   2.199% at engine 3 against 2%; `rtl` unmatched as listed.
 - The top's ECO on run t1 (run t1e, `make eco-epd_top FLOW_VARIANT=t1e
   ECO_FROM=t1 ENGINE_VARIANT=eco`) routed clean; the flow's report reads
-  WNS -271.1 ps, 0 hold and 137 slew violations. It has no whole
-  `signoff run`; see runs/fourth_pass.rst.
+  WNS -271.1 ps, 0 hold and 137 slew violations; `signoff run --only
+  slack,electrical,clocks` on it: setup -271.1 ps over 676 endpoints at SS,
+  every hold and TT item passes, 137 slew pins, 50 clock pins over 60 ps.
+  It has no whole `signoff run`; see runs/fourth_pass.rst.
 - The top's clock tree: the latest groups at the tree stage are the record
   queue's clock gates in the northeast corner at 706 ps against the
   specification's 595 ps; the south spine alone takes 324 ps to the east
