@@ -235,19 +235,33 @@ ci: $(addprefix ci-signoff-,$(LEVELS)) xcheck cells-selftest cells-report-epd_en
 # parasitics that its ECO reads, repaired as ECO_VARIANT and signed off again.
 # The first run's verdict does not stop the chain; the second's is the level's.
 # The top is built on the engine's ECO variant.
+# The chain outlasts a session, so it resumes: a stamp under build/stamps holds
+# the checksum of the database that a sign-off read (for the ECO variant, one
+# that passed), and a step is skipped only while that database is unchanged.
 ROUTED_VARIANT ?= main
 ECO_VARIANT ?= eco
 signoff_vars_epd_engine = -D variant=$(1)
 signoff_vars_epd_top = -D variant=$(1) -D engine_variant=$(ECO_VARIANT)
+STAMPS = build/stamps
+stamp_current = test -f $(1) -a -f $(2) && test "$$(md5sum < $(2))" = "$$(cat $(1))"
 
 .PHONY: signoff own-checks views
 signoff-epd_top: signoff-epd_engine
 
 signoff-%:
-	$(MAKE) --no-print-directory finish-$* FLOW_VARIANT=$(ROUTED_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT)
-	signoff run signoff/$*.toml $(call signoff_vars_$*,$(ROUTED_VARIANT)) || true
-	$(MAKE) --no-print-directory eco-$* FLOW_VARIANT=$(ECO_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT) ECO_FROM=$(ROUTED_VARIANT)
-	signoff run signoff/$*.toml $(call signoff_vars_$*,$(ECO_VARIANT))
+	mkdir -p $(STAMPS)
+	if $(call stamp_current,$(STAMPS)/$*.$(ECO_VARIANT).pass,build/$*/results/asap7/$*/$(ECO_VARIANT)/6_final.odb); then \
+		echo "signoff-$*: $(ECO_VARIANT) passed on its current database"; exit 0; fi; \
+	if [ ! -f build/$*/results/asap7/$*/$(ECO_VARIANT)/eco_from ]; then \
+		$(MAKE) --no-print-directory finish-$* FLOW_VARIANT=$(ROUTED_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT); \
+		routed=build/$*/results/asap7/$*/$(ROUTED_VARIANT)/6_final.odb; \
+		if ! $(call stamp_current,$(STAMPS)/$*.$(ROUTED_VARIANT).done,$$routed); then \
+			signoff run signoff/$*.toml $(call signoff_vars_$*,$(ROUTED_VARIANT)) || true; \
+			md5sum < $$routed > $(STAMPS)/$*.$(ROUTED_VARIANT).done; fi; \
+		$(MAKE) --no-print-directory eco-$* FLOW_VARIANT=$(ECO_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT) ECO_FROM=$(ROUTED_VARIANT); \
+	fi; \
+	signoff run signoff/$*.toml $(call signoff_vars_$*,$(ECO_VARIANT)); \
+	md5sum < build/$*/results/asap7/$*/$(ECO_VARIANT)/6_final.odb > $(STAMPS)/$*.$(ECO_VARIANT).pass
 
 own-checks: xcheck scan-shift flat-timing clock-tree cells-report
 	$(MAKE) --no-print-directory check-floorplan-epd_engine check-floorplan-epd_top CHECK_STAGE=6_final

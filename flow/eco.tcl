@@ -69,7 +69,9 @@ if {[llength $hold_back]} {
 
 set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 repair_timing -setup -setup_margin $margin -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# A level may give the ECO a hold margin of its own (ECO_HOLD_MARGIN), else the flow's.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

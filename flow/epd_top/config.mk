@@ -65,3 +65,8 @@ export ECO_PRE_TCL = $(LEVEL_DIR)/eco_pre.tcl
 # Buffers that the slew repairs of the global route stage and of the ECO leave
 # out: a BUFx2 ahead of a net across an engine channel made run ct2f worse.
 export ECO_REPAIR_HOLD_BACK = */BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*
+# Margins of the ECO's repair. At 10 ps of setup and 5 of hold (run t6e) sign-off still read
+# -1.7 ps of setup and -0.2 ps of hold at FF, and flat timing -5.4 ps of hold out of an engine:
+# sign-off's paths came out 12 ps and 5 ps worse than the ECO's own estimate.
+export ECO_SETUP_MARGIN ?= 15
+export ECO_HOLD_MARGIN ?= 10
