@@ -243,6 +243,9 @@ ECO_VARIANT ?= eco
 signoff_vars_epd_engine = -D variant=$(1)
 signoff_vars_epd_top = -D variant=$(1) -D engine_variant=$(ECO_VARIANT)
 STAMPS = build/stamps
+# The ECO variant's run writes its figures into runs/signoff.csv, which is then committed with the
+# run's records ('record' compares later runs with them). SIGNOFF_RECORD= leaves the file alone.
+SIGNOFF_RECORD ?= --record
 stamp_current = test -f $(1) -a -f $(2) && test "$$(md5sum < $(2))" = "$$(cat $(1))"
 
 .PHONY: signoff own-checks views
@@ -260,7 +263,7 @@ signoff-%:
 			md5sum < $$routed > $(STAMPS)/$*.$(ROUTED_VARIANT).done; fi; \
 		$(MAKE) --no-print-directory eco-$* FLOW_VARIANT=$(ECO_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT) ECO_FROM=$(ROUTED_VARIANT); \
 	fi; \
-	signoff run signoff/$*.toml $(call signoff_vars_$*,$(ECO_VARIANT)); \
+	signoff run signoff/$*.toml $(call signoff_vars_$*,$(ECO_VARIANT)) $(SIGNOFF_RECORD); \
 	md5sum < build/$*/results/asap7/$*/$(ECO_VARIANT)/6_final.odb > $(STAMPS)/$*.$(ECO_VARIANT).pass
 
 own-checks: xcheck scan-shift flat-timing clock-tree cells-report
