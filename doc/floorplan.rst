@@ -283,6 +283,14 @@ The top builds ``clk_core`` in three parts (``flow/epd_top/clock_tree.tcl``).
   x into groups of at most 25 um, each behind a BUFx4 of its own: two such
   leaves of run t4 (BUFx12s with 5 and 7 registers over 90 and 120 um) gave
   6 clock pins 69 to 74 ps at TT.
+* Before the tree, the first stage of each port's reset synchronizer
+  (``u_reset_core``, ``u_reset_fe``) and the port's input buffer move beside
+  the port (``flow/epd_top/reset_sync.tcl``), so that the path that
+  ``set_max_delay -ignore_clock_latency`` bounds is short and the tree clocks
+  the register where it stands. Up to run t6 the ECO made that move after the
+  tree, and the moved register came 0.1 ps over the insertion limit at SS
+  (run t6e); the ECO now moves only a first stage more than 10 um from its
+  place.
 * After the tree, every group of registers (a register tap, a clock
   gate, or an engine, counted as its pin's arrival plus the engine's own
   insertion delay from ``epd_engine_clock_latency.txt`` beside its views) is

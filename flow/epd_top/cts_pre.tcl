@@ -2,6 +2,14 @@
 
 source $::env(PROJECT_DIR)/flow/cts_pre.tcl
 source $::env(PROJECT_DIR)/flow/epd_top/clock_tree.tcl
+source $::env(PROJECT_DIR)/flow/epd_top/reset_sync.tcl
+
+# Each reset synchronizer's first stage goes beside its pin before the tree, so that the tree
+# clocks it there: moved by the ECO after the tree (run t6e), it came 0.1 ps over the clock
+# insertion limit at SS.
+if {[place_reset_synchronizers 2.0] > 0} {
+  detailed_placement
+}
 
 # The top's clock nets are estimated on M7. The router takes the spine and the
 # taps' long nets to M6 and M7: on top run main's routed database, M5 estimates

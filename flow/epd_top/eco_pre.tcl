@@ -1,38 +1,12 @@
 # Top ECO edits ahead of repair (ECO_PRE_TCL, sourced by flow/eco.tcl)
 
 # Reset synchronizers beside their pins
-# Placement left the first stages up to 100 ps of wire away from the pins.
-# Only each port's own synchronizer moves: the clk_fe copy of rst_core_n
-# stays with its second stage beside the capture, across engine 0 from the
-# rst_core_n pin.
+# The tree stage puts each first stage beside its pin before the tree is built (cts_pre.tcl); a run
+# whose tree was built before that (t6 and its ECOs) has them up to 100 ps of wire away, and the ECO
+# moves them. One already within 10 um of its place stays, so that its clock wire does not change.
+source $::env(PROJECT_DIR)/flow/epd_top/reset_sync.tcl
 set block [ord::get_db_block]
-foreach {port synchronizer} {rst_core_n u_reset_core rst_fe_n u_reset_fe} {
-  set bterm [$block findBTerm $port]
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  lassign [core_box] left bottom right top
-  set x [expr {min(max($x, $left + 2.0), $right - 4.0)}]
-  set y [expr {min(max($y, $bottom + 2.0), $top - 4.0)}]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set buffer [$iterm getInst]
-    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $buffer setPlacementStatus PLACED
-    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set flop [$load getInst]
-      if {![string match ${synchronizer}.u_sync.sync_meta* [$flop getName]]} {
-        continue
-      }
-      $flop setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y + 1.0}]]
-      $flop setPlacementStatus PLACED
-      puts "eco: [$buffer getName] and [$flop getName] moved beside $port at [format {%.1f %.1f} $x $y]"
-    }
-  }
-}
-
+place_reset_synchronizers 10.0
 # Clock leaves that span far
 # A few of the tree builder's leaf nets reach registers 120 um apart, whose
 # clock pins then see up to 176 ps of slew at TT against 60. Such a leaf's
