@@ -133,6 +133,11 @@ built on the engine's ECO variant. It then runs `make own-checks` (X check,
 scan shift, flat timing and clock tree across both levels at SS and FF,
 cell-list report, floorplan check) and `make views` (hand-off views and
 their manifest in `build/views/`). It takes hours and stays out of CI.
+The chain takes longer than a working session, so it resumes where it
+stopped: `build/stamps/` holds the checksum of each database that a
+sign-off run read, and a step is skipped only while its database is
+unchanged. The ECO variant's sign-off runs with `--record`, so its figures
+are the ones that `runs/signoff.csv` holds afterwards.
 `FLOW_VARIANT` names the build folder of a run and `ENGINE_VARIANT` the
 engine run that the top takes. The model's cases are rebuilt with
 `python3 tests/gen_cases.py`.
