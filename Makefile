@@ -163,9 +163,11 @@ $(ENGINE_VIEWS) &: $(ENGINE_RESULTS)/$(ABSTRACT_STAGE).odb $(ENGINE_RESULTS)/$(A
 # parasitics of that run (so it follows a signoff run of ECO_FROM), reroutes the touched nets
 # (flow/eco.tcl) and writes this variant's final database, report and GDS.
 ECO_FROM ?= main
+# ECO_SIGNOFF: the signoff run whose parasitics the ECO reads
+ECO_SIGNOFF ?= build/signoff/$*
 eco-%: $(CELL_LIST)
 	test "$(FLOW_VARIANT)" != "$(ECO_FROM)"
-	test -f build/signoff/$*/parasitics/SS.spef
+	test -f $(ECO_SIGNOFF)/parasitics/SS.spef
 	mkdir -p $(call results,$*)
 	# Sign-off's synthesized netlist of this variant is the run's own: an ECO changes no function.
 	cp $(CURDIR)/build/$*/results/asap7/$*/$(ECO_FROM)/1_2_yosys.v $(call results,$*)/1_2_yosys.v
@@ -174,7 +176,7 @@ eco-%: $(CELL_LIST)
 	@$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_SOURCE=$(CURDIR)/build/$*/results/asap7/$*/$(ECO_FROM)/6_final.odb \
 		ECO_SDC=$(CURDIR)/build/$*/results/asap7/$*/$(ECO_FROM)/6_final.sdc \
-		ECO_SPEF_DIR=$(CURDIR)/build/signoff/$*/parasitics
+		ECO_SPEF_DIR=$(CURDIR)/$(ECO_SIGNOFF)/parasitics
 	@$(call orfs,$*) do-6_report do-gds
 	echo $(ECO_FROM) > $(call results,$*)/eco_from
 
@@ -233,7 +235,9 @@ ci: $(addprefix ci-signoff-,$(LEVELS)) xcheck cells-selftest cells-report-epd_en
 # parasitics. It takes hours and stays out of CI.
 # Each level is routed as ROUTED_VARIANT, signed off once for the extracted
 # parasitics that its ECO reads, repaired as ECO_VARIANT and signed off again.
-# The first run's verdict does not stop the chain; the second's is the level's.
+# The first run times the routed layout only (ROUTED_CHECKS, in a folder of its own), which
+# extracts the parasitics; its verdict is partial and does not stop the chain. The second,
+# whole run's verdict is the level's.
 # The top is built on the engine's ECO variant.
 # The chain outlasts a session, so it resumes: a stamp under build/stamps holds
 # the checksum of the database that a sign-off read (for the ECO variant, one
@@ -243,6 +247,7 @@ ECO_VARIANT ?= eco
 signoff_vars_epd_engine = -D variant=$(1)
 signoff_vars_epd_top = -D variant=$(1) -D engine_variant=$(ECO_VARIANT)
 STAMPS = build/stamps
+ROUTED_CHECKS ?= parasitics,slack,clocks,electrical
 # The ECO variant's run writes its figures into runs/signoff.csv, which is then committed with the
 # run's records ('record' compares later runs with them). SIGNOFF_RECORD= leaves the file alone.
 SIGNOFF_RECORD ?= --record
@@ -259,9 +264,11 @@ signoff-%:
 		$(MAKE) --no-print-directory finish-$* FLOW_VARIANT=$(ROUTED_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT); \
 		routed=build/$*/results/asap7/$*/$(ROUTED_VARIANT)/6_final.odb; \
 		if ! $(call stamp_current,$(STAMPS)/$*.$(ROUTED_VARIANT).done,$$routed); then \
-			signoff run signoff/$*.toml $(call signoff_vars_$*,$(ROUTED_VARIANT)) || true; \
+			signoff run signoff/$*.toml $(call signoff_vars_$*,$(ROUTED_VARIANT)) \
+				--only $(ROUTED_CHECKS) --out build/signoff/$*-$(ROUTED_VARIANT) || true; \
 			md5sum < $$routed > $(STAMPS)/$*.$(ROUTED_VARIANT).done; fi; \
-		$(MAKE) --no-print-directory eco-$* FLOW_VARIANT=$(ECO_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT) ECO_FROM=$(ROUTED_VARIANT); \
+		$(MAKE) --no-print-directory eco-$* FLOW_VARIANT=$(ECO_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT) ECO_FROM=$(ROUTED_VARIANT) \
+			ECO_SIGNOFF=build/signoff/$*-$(ROUTED_VARIANT); \
 	fi; \
 	signoff run signoff/$*.toml $(call signoff_vars_$*,$(ECO_VARIANT)) $(SIGNOFF_RECORD); \
 	md5sum < build/$*/results/asap7/$*/$(ECO_VARIANT)/6_final.odb > $(STAMPS)/$*.$(ECO_VARIANT).pass

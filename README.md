@@ -126,8 +126,9 @@ through placement with the floorplan check, and `signoff run --early` at
 both levels.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS. Each
-level is routed as `ROUTED_VARIANT` (`main`), signed off once for the
-extracted parasitics that its ECO reads, repaired by `make eco-LEVEL`
+level is routed as `ROUTED_VARIANT` (`main`), timed once by `signoff run
+--only parasitics,slack,clocks,electrical` (in `build/signoff/LEVEL-main/`)
+for the extracted parasitics that its ECO reads, repaired by `make eco-LEVEL`
 (`flow/eco.tcl`) as `ECO_VARIANT` (`eco`) and signed off again; the top is
 built on the engine's ECO variant. It then runs `make own-checks` (X check,
 scan shift, flat timing and clock tree across both levels at SS and FF,
