@@ -173,10 +173,20 @@ eco-%: $(CELL_LIST)
 	cp $(CURDIR)/build/$*/results/asap7/$*/$(ECO_FROM)/1_2_yosys.v $(call results,$*)/1_2_yosys.v
 	for stem in 5_route 6_1_fill 6_final; do \
 		cp $(CURDIR)/build/$*/results/asap7/$*/$(ECO_FROM)/6_final.sdc $(call results,$*)/$$stem.sdc; done
-	@$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_SOURCE=$(CURDIR)/build/$*/results/asap7/$*/$(ECO_FROM)/6_final.odb \
-		ECO_SDC=$(CURDIR)/build/$*/results/asap7/$*/$(ECO_FROM)/6_final.sdc \
-		ECO_SPEF_DIR=$(CURDIR)/$(ECO_SIGNOFF)/parasitics
+	# A try that the router stops on pins without access point (DRT-1231) adds them to the retry list and
+	# fails; the next try starts again from the source and reroutes their nets too (flow/eco.tcl).
+	rm -f $(call results,$*)/6_0_eco_retry_pins.txt
+	@for try in 1 2 3 4; do \
+		if $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+			ECO_SOURCE=$(CURDIR)/build/$*/results/asap7/$*/$(ECO_FROM)/6_final.odb \
+			ECO_SDC=$(CURDIR)/build/$*/results/asap7/$*/$(ECO_FROM)/6_final.sdc \
+			ECO_SPEF_DIR=$(CURDIR)/$(ECO_SIGNOFF)/parasitics \
+			ECO_RETRY_PINS=$(call results,$*)/6_0_eco_retry_pins.txt; then break; fi; \
+		count=$$(cat $(call results,$*)/6_0_eco_retry_pins.txt 2>/dev/null | wc -l); \
+		if [ "$$count" -le "$${last:-0}" ] || [ $$try = 4 ]; then echo "eco-$*: try $$try failed"; exit 1; fi; \
+		cp $(CURDIR)/build/$*/logs/asap7/$*/$(FLOW_VARIANT)/6_0_eco.log $(CURDIR)/build/$*/logs/asap7/$*/$(FLOW_VARIANT)/6_0_eco_try$$try.log; \
+		last=$$count; echo "eco-$*: try $$try stopped on DRT-1231, $$count pins to reroute; starting again"; \
+	done
 	@$(call orfs,$*) do-6_report do-gds
 	echo $(ECO_FROM) > $(call results,$*)/eco_from
 

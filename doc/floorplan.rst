@@ -304,6 +304,24 @@ corner of the east end is about 1,050 um of spine, about 800 ps at SS, so the
 595 ps of the specification is not met by this arrangement
 (runs/top_clock_tree.rst).
 
+Timing ECO
+----------
+
+``make eco-LEVEL FLOW_VARIANT=new ECO_FROM=routed`` (``flow/eco.tcl``)
+repairs a routed run on sign-off's extracted parasitics: slew and
+capacitance first, then setup with a margin of ``ECO_SETUP_MARGIN`` and hold
+with ``ECO_HOLD_MARGIN`` (the top takes 15 ps and 10 ps, since at 10 ps and
+5 ps run t6e's sign-off still read -1.7 ps of setup and -0.2 ps of hold),
+re-places only the new and changed cells, and reroutes incrementally. The
+nets rerouted are those of every new, resized or moved cell and, besides,
+those of each unchanged cell that abuts one in its row (clock nets aside):
+the router stopped with DRT-1231, a pin without access point, on two such
+neighbours of new hold buffers in run t6f, whose wiring it had kept. Should
+it stop so all the same, the pins go to a retry list, and the ECO starts
+again from its source in a new session, rerouting their nets as well, up to
+four tries. A second route in the same session, on the half-routed database,
+diverged in run t6f (14,565 violations after its first pass, against 2,756).
+
 Engine views and runs
 ---------------------
 

@@ -30,6 +30,49 @@ if {![info exists ::env(DONT_USE_CELLS)] || $::env(DONT_USE_CELLS) eq ""} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Row-and-bucket index of the placed standard cells, for the neighbours of changed cells
+proc eco_index_cells {} {
+  global eco_index eco_row_height eco_bucket
+  set block [ord::get_db_block]
+  set eco_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set eco_bucket [ord::microns_to_dbu 5.0]
+  array unset eco_index
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $eco_row_height} {
+      for {set b [expr {[$box xMin] / $eco_bucket}]} {$b <= [$box xMax] / $eco_bucket} {incr b} {
+        lappend eco_index($y,$b) $inst
+      }
+    }
+  }
+}
+
+# Standard cells in the rows of INST that come within MARGIN dbu of it on either side
+proc eco_neighbours {inst margin} {
+  global eco_index eco_row_height eco_bucket
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set found {}
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $eco_row_height} {
+    for {set b [expr {$x0 / $eco_bucket}]} {$b <= $x1 / $eco_bucket} {incr b} {
+      if {![info exists eco_index($y,$b)]} {
+        continue
+      }
+      foreach other $eco_index($y,$b) {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMax] >= $x0 && [$other_box xMin] <= $x1} {
+          dict set found $other 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 proc eco_snapshot {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -79,11 +122,13 @@ check_placement
 set after [eco_snapshot]
 set block [ord::get_db_block]
 set touched {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
     continue
   }
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -97,7 +142,45 @@ dict for {name inst_state} $before {
     incr removed
   }
 }
-puts "eco: [expr {[dict size $after] - [dict size $before] + $removed}] instances added, $removed removed, [dict size $touched] nets rerouted"
+set own [dict size $touched]
+
+# So do the nets of each unchanged cell that abuts a changed one in its row. The router stopped with
+# DRT-1231 (a pin without access point) on such neighbours' pins, whose wiring it had kept, in the
+# second round of top run t6f (two flops beside new hold buffers), after 40 minutes of routing.
+set neighbours 0
+eco_index_cells
+foreach inst $changed {
+  foreach other [eco_neighbours $inst [ord::microns_to_dbu 0.3]] {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr neighbours
+      }
+    }
+  }
+}
+
+# A pin that stopped an earlier try of this ECO (ECO_RETRY_PINS, one a line) has its net rerouted too.
+set retry_pins {}
+if {[info exists ::env(ECO_RETRY_PINS)] && [file readable $::env(ECO_RETRY_PINS)]} {
+  set handle [open $::env(ECO_RETRY_PINS)]
+  set retry_pins [lsort -unique [split [string trim [read $handle]] "\n"]]
+  close $handle
+}
+foreach pin $retry_pins {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 985 "no net on pin $pin named in $::env(ECO_RETRY_PINS)"
+  }
+  dict set touched [[$iterm getNet] getName] [$iterm getNet]
+}
+puts "eco: [expr {[dict size $after] - [dict size $before] + $removed}] instances added, $removed removed;\
+  [dict size $touched] nets rerouted ($own on changed cells, $neighbours more on their neighbours,\
+  [llength $retry_pins] pins from earlier tries)"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -105,62 +188,40 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# The router can stop with DRT-1231 on a pin that the ECO did not touch, whose access points the new
-# cells beside it took (top run t6f, on two flops beside new hold buffers). Such a pin's net loses its
-# wiring too and the route runs again, up to three times. The pins are read from this run's log, which
-# ORFS writes through tee as LOG_DIR/RUN_LOG_NAME_STEM.log.
-proc eco_pins_without_access {} {
-  set path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  if {![file readable $path]} {
-    utl::error FLW 983 "$path is not readable, so the pins of DRT-1231 are unknown"
-  }
-  set handle [open $path]
-  set pins {}
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line - pin]} {
-      lappend pins $pin
+# A DRT-1231 stop leaves a half-routed database behind, on which a second route in this session
+# diverged (top run t6f: 14,565 violations after its first pass against 2,756). So the pins go to
+# ECO_RETRY_PINS and the run stops; the ECO target then starts the whole ECO again from its source,
+# which repeats the same edits and reroutes those pins' nets as well.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 30 -verbose 1} message]} {
+  if {[string match *DRT-1231* $message] && [info exists ::env(ECO_RETRY_PINS)]} {
+    set path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    if {![file readable $path]} {
+      utl::error FLW 983 "$path is not readable, so the pins of DRT-1231 are unknown"
     }
-  }
-  close $handle
-  return [lsort -unique $pins]
-}
-
-set block [ord::get_db_block]
-set done_pins {}
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 30 -verbose 1} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt >= 3} {
-    error $message
-  }
-  set pins [eco_pins_without_access]
-  set fresh {}
-  foreach pin $pins {
-    if {$pin ni $done_pins} {
-      lappend fresh $pin
+    set handle [open $path]
+    set pins {}
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line - pin]} {
+        lappend pins $pin
+      }
     }
-  }
-  if {[llength $fresh] == 0} {
-    utl::error FLW 984 "DRT-1231 again on pins whose nets were already rerouted"
-  }
-  global_route -start_incremental
-  foreach pin $fresh {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    close $handle
+    set fresh {}
+    foreach pin [lsort -unique $pins] {
+      if {$pin ni $retry_pins} {
+        lappend fresh $pin
+      }
     }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 985 "no net on pin $pin of DRT-1231"
+    if {[llength $fresh] == 0} {
+      utl::error FLW 984 "DRT-1231 again on pins whose nets were already rerouted"
     }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend done_pins $pin
+    set handle [open $::env(ECO_RETRY_PINS) a]
+    puts $handle [join $fresh "\n"]
+    close $handle
+    puts "eco: detailed route stopped on [llength $fresh] pins without access point, written to $::env(ECO_RETRY_PINS)"
+    exit 3
   }
-  global_route -end_incremental
-  puts "eco: detailed route stopped on [llength $fresh] pins without access point; their nets rerouted (attempt [expr {$attempt + 1}])"
+  error $message
 }
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
