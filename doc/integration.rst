@@ -250,11 +250,12 @@ run.
      - 0.147% each (budget 0.5%)
      - sign-off, engine run eco
    * - drop at the top, VDD
-     - 1.875% at engine 3 (budget 2.0%)
-     - sign-off, top run t1
+     - 1.34% (budget 2.0%)
+     - ``signoff run --only ir``, top run t1's layout with the present
+       M8 grid (run irt); passes in top run t4's sign-off
    * - drop at the top, VSS
-     - 2.199% at engine 3 (budget 2.0%, not met)
-     - sign-off, top run t1
+     - 1.38% (budget 2.0%)
+     - as above
 
 Views
 -----
@@ -262,8 +263,13 @@ Views
 ``make views`` collects the hand-off views of both levels in
 ``build/views/<level>/`` and writes ``build/views/manifest.txt``, which gives
 each file's kind, size and SHA-256, the flow runs and the git commit, and
-fails when a view is missing. No views have been collected from a
-signed-off top run yet.
+fails when a view is missing or when sign-off's last run of a level was not
+of the runs named. No views have been collected from a signed-off top run
+yet; a trial on top run t6e and engine run e3 built all 23 files, and its
+manifest failed on t6e's sign-off, which had been stopped before its report
+(runs: seventh pass). The kit has one set of extraction rules, which
+sign-off takes for every corner, so a level's three SPEF files are the same
+extraction.
 
 .. list-table:: Hand-off views of each level
    :header-rows: 1
@@ -312,7 +318,9 @@ Known limits
   elements are available is applied by the host.
 - The sets must not cover the PBCH and synchronization signals of subframes
   0 and 5, which the block does not exclude.
-- The top is not signed off. Its last whole sign-off (top run t1) fails on
-  ``clk_core`` setup at SS (-284.6 ps), hold at FF, slew, clock-pin slew,
-  VSS drop and the register match against the RTL, besides the clock
-  insertion above.
+- The top is not signed off. Its last whole sign-off (top run t4) failed
+  on slack, clock-pin slew, port slew and levels, and passed drc, lvs, ir,
+  power and the register match against the RTL. The timing groups of the
+  later top run t6e (its ECO on engine run e3) left only slack: setup
+  -1.7 ps at SS on 2 endpoints and hold -0.2 ps at FF on 2, besides the
+  clock insertion above.

@@ -1,0 +1,90 @@
+Seventh pass: the ECO's reroute, the clean-checkout chain
+=========================================================
+
+Runs of this pass answer the open items of the sixth: top run t6f, which
+had not ended, the reset synchronizer that the ECO moved after the tree,
+and ``make signoff`` from a clean checkout, which had never run.
+
+Engine run e3's sign-off folder
+-------------------------------
+
+A dry run of the new sign-off chain (``make -n signoff-epd_engine``) ran
+its ``signoff run`` line for real, since the recipe calls ``$(MAKE)``, on
+the old engine run ``main``, and emptied ``build/signoff/epd_engine``,
+which held run e3's sign-off. It was stopped and e3 signed off again
+(``signoff run signoff/epd_engine.toml -D variant=e3 -j 4``): SIGNOFF PASS,
+29 checks passed (record among them: its figures lie within 2% of those
+that the sixth pass recorded), setup +6.1 ps, hold +2.4 ps, 33.33 mW.
+
+Run t6f: second ECO round, stopped
+----------------------------------
+
+Started again at the start of this pass with the same command (15 ps of
+setup margin, 10 ps of hold margin, on t6e's sign-off parasitics). The
+first try was lost to an edit of ``flow/eco.tcl`` while it ran: OpenROAD
+reads its script as it goes, and stopped on a misplaced brace. The
+second try repeated the sixth pass's repair exactly (13 gates sized up,
+3 slew buffers, 1,414 hold buffers, 3,690 nets rerouted) and stopped in
+the same place: DRT-1231 on ``u_collector.g_engine[3].queue[2][60]``
+(``SI``) and ``u_collector.g_engine[1].queue[3][28]`` (``D``) in the third
+pass of the detailed route, after 2,756 and 402 violations at the end of the
+first two. The ECO of the sixth pass then rerouted the two nets and routed
+again in the same session, on the half-routed database: 14,565 violations
+after the first pass (against 2,756) and 20,779 ten percent into the
+second. It was stopped as not converging, and since it held 28 GB beside
+the clean-checkout chain's engine route, which waited for it.
+
+The ECO changed in two ways (``flow/eco.tcl``):
+
+* Besides the nets of each new, resized or moved cell, it reroutes those
+  of every unchanged cell that abuts one in its row, clock nets aside. On
+  engine run e3 (repair only, stopped before the route) this took the
+  rerouted nets from 899 to 1,857 for 255 hold buffers.
+* A DRT-1231 stop writes the pins to a retry list and ends the session;
+  ``make eco-LEVEL`` then starts the ECO again from its source, which
+  repeats the same edits, and reroutes those pins' nets too (up to four
+  tries). The list's reading and its failures were tried by hand: a pin
+  that names no net stops the ECO (FLW-985), and a second stop on the same
+  pins too (FLW-984).
+
+Reset synchronizers before the tree
+-----------------------------------
+
+The 0.1 ps over the insertion limit of run t6e sat at the core reset's
+first synchronizer stage, which the ECO had moved beside its pin after the
+tree. The tree stage now makes that move before the tree is built
+(``flow/epd_top/reset_sync.tcl``, from ``cts_pre.tcl``), and the ECO moves
+only a stage more than 10 um from its place. On run t6's placed database:
+both stages and their input buffers moved (``rst_core_n`` at 5.2, 4.2 um;
+``rst_fe_n`` at 4.2, 229.4 um), legalized with at most 2 um of
+displacement; a second call found both in place.
+
+Sign-off chain
+--------------
+
+``make signoff`` now resumes: a stamp under ``build/stamps`` holds the
+checksum of the database that each sign-off run read, and a step is
+skipped only while that database is unchanged. The routed variant is timed
+only (``--only parasitics,slack,clocks,electrical``, in
+``build/signoff/LEVEL-main``), which gives the ECO its parasitics in a
+fraction of a whole run; the ECO variant's whole run writes its figures
+with ``--record``. The top's ECO takes 15 ps of setup and 10 ps of hold
+margin (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN`` in its configuration).
+
+Views
+-----
+
+``make views FLOW_VARIANT=t6e ENGINE_VARIANT=e3`` built every view of both
+levels (23 files, the top's three Liberty models one session a corner) and
+its manifest then failed, as it should: ``build/signoff/epd_top/report.json
+is missing``, since t6e's sign-off was stopped before it wrote one. The
+three SPEF files of a level are one extraction: the kit has one set of
+extraction rules, and sign-off takes it for every corner.
+
+Cell-list report
+----------------
+
+``make cells-report CELLS_RUNS_epd_engine=e3 CELLS_RUNS_epd_top="t6 t6e"``
+(``runs/cell_list_e3_t6e.txt``): ten netlists, from synthesis to sign-off's
+export, all pass; no unapproved instance; SLVT 3.5% in the routed engine and
+0.3% in the routed top.
