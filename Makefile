@@ -261,7 +261,7 @@ ROUTED_CHECKS ?= parasitics,slack,clocks,electrical
 # The ECO variant's run writes its figures into runs/signoff.csv, which is then committed with the
 # run's records ('record' compares later runs with them). SIGNOFF_RECORD= leaves the file alone.
 SIGNOFF_RECORD ?= --record
-stamp_current = test -f $(1) -a -f $(2) && test "$$(md5sum < $(2))" = "$$(cat $(1))"
+stamp_current = { test -f $(1) -a -f $(2) && test "$$(md5sum < $(2))" = "$$(cat $(1))"; }
 
 .PHONY: signoff own-checks views
 signoff-epd_top: signoff-epd_engine
