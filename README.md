@@ -48,7 +48,7 @@ e3 is the signed-off engine.
 | candidate reporting latency | 40 us | 26.7 us | top bench |
 | engine slot, two pairs | 1,846 cycles (N_RB = 6) | 1,548 cycles | engine bench |
 | factorization | 48 cycles | 34 cycles, asserted on every factorization | engine bench |
-| unapproved cells, SLVT share | 0, 28% per level | 0; SLVT 9.1% in the routed engine, 0.7% in routed top run t1 | `make cells-report` |
+| unapproved cells, SLVT share | 0, 28% per level | 0; SLVT 3.5% in the routed engine, 0.3% in the routed top | `make cells-report` on engine run e3 and top runs t6, t6e (`runs/cell_list_e3_t6e.txt`) |
 | top die area | 212,700 to 213,100 um2 | 212,901 um2 | top run t4 |
 | engine die area | 24,890 to 24,940 um2 | 24,914 um2 | engine run e3 |
 
