@@ -88,3 +88,38 @@ Cell-list report
 (``runs/cell_list_e3_t6e.txt``): ten netlists, from synthesis to sign-off's
 export, all pass; no unapproved instance; SLVT 3.5% in the routed engine and
 0.3% in the routed top.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+A clone of the repository in a folder of its own, with an empty build
+folder, ``make signoff NUM_CORES=8``. The chain was started at 6f33827 and
+restarted three times as the sign-off chain was corrected: at 54a1900 (the
+routed variant timed only), and at 324774a (the stamp test; a missing stamp
+had skipped the routed run's timing, so the ECO found no parasitics and
+stopped). Between 6f33827 and 324774a only the Makefile's sign-off and ECO
+targets, ``flow/eco.tcl``, the top's flow scripts and documents changed; the
+engine's stages up to its final report read none of them, each restart
+resumed from the stage that had ended, and the engine's ECO and everything
+after ran at 324774a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - engine ``main``, synthesis to final report
+     - netlist and placed database equal to engine run e3's byte for byte;
+       tree stage 4,224 hold buffers; detailed route 0 violations, 329,568 um
+       and 599,794 vias, as e3 (70 minutes, 21.4 GB; 14 of them paused
+       while top run t6f routed)
+   * - ``signoff run --only parasitics,slack,clocks,electrical`` of ``main``
+     - SIGNOFF PARTIAL, 4 passed: setup +6.1 ps, hold +2.4 ps, as e3
+   * - engine ECO ``eco`` (15 ps setup and hold margin, the flow's)
+     - 255 hold buffers, 1,856 nets rerouted (899 on changed cells, 957 on
+       their neighbours); detailed route 0 violations
+   * - ``signoff run`` of ``eco`` with ``--record``
+     - SIGNOFF PASS, 27 checks passed; setup +14.0 ps, hold +14.3 ps, power
+       33.35 mW, cell area 7,858.4 um2. ``lock`` was not applicable: the
+       clone had no copy of the locked limits beside it (it has since, for
+       the top)
