@@ -314,9 +314,11 @@ with ``ECO_HOLD_MARGIN`` (the top takes 15 ps and 10 ps, since at 10 ps and
 5 ps run t6e's sign-off still read -1.7 ps of setup and -0.2 ps of hold),
 re-places only the new and changed cells, and reroutes incrementally. The
 nets rerouted are those of every new, resized or moved cell and, besides,
-those of each unchanged cell that abuts one in its row (clock nets aside):
-the router stopped with DRT-1231, a pin without access point, on two such
-neighbours of new hold buffers in run t6f, whose wiring it had kept. Should
+those of each unchanged cell that abuts one in its row or in the rows just
+above and below (within 0.3 um, clock nets aside): the router stopped with
+DRT-1231, a pin without access point, on flops of run t6f whose wiring it
+had kept, with hold buffers beside them in the row and then right above or
+below them. Should
 it stop so all the same, the pins go to a retry list, and the ECO starts
 again from its source in a new session, rerouting their nets as well, up to
 four tries. A second route in the same session, on the half-routed database,

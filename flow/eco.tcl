@@ -50,14 +50,15 @@ proc eco_index_cells {} {
   }
 }
 
-# Standard cells in the rows of INST that come within MARGIN dbu of it on either side
+# Standard cells in the rows of INST and the rows just above and below it that come within MARGIN dbu
+# of it on either side
 proc eco_neighbours {inst margin} {
   global eco_index eco_row_height eco_bucket
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $margin}]
   set x1 [expr {[$box xMax] + $margin}]
   set found {}
-  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $eco_row_height} {
+  for {set y [expr {[$box yMin] - $eco_row_height}]} {$y <= [$box yMax]} {incr y $eco_row_height} {
     for {set b [expr {$x0 / $eco_bucket}]} {$b <= $x1 / $eco_bucket} {incr b} {
       if {![info exists eco_index($y,$b)]} {
         continue
@@ -144,9 +145,10 @@ dict for {name inst_state} $before {
 }
 set own [dict size $touched]
 
-# So do the nets of each unchanged cell that abuts a changed one in its row. The router stopped with
-# DRT-1231 (a pin without access point) on such neighbours' pins, whose wiring it had kept, in the
-# second round of top run t6f (two flops beside new hold buffers), after 40 minutes of routing.
+# So do the nets of each unchanged cell that abuts a changed one, in its row or the rows above and
+# below. The router stopped with DRT-1231 (a pin without access point) on such neighbours' pins, whose
+# wiring it had kept, in top run t6f: first on two flops beside new hold buffers, and, with only the
+# cells beside them in the row rerouted, on flops with hold buffers right above or below them.
 set neighbours 0
 eco_index_cells
 foreach inst $changed {

@@ -47,6 +47,45 @@ The ECO changed in two ways (``flow/eco.tcl``):
   that names no net stops the ECO (FLW-985), and a second stop on the same
   pins too (FLW-984).
 
+Run t6f, third start: the new ECO
+---------------------------------
+
+``EPD_TREE_ENGINE_LATENCY_PS=250.6 make eco-epd_top FLOW_VARIANT=t6f
+ECO_FROM=t6e ENGINE_VARIANT=e3 NUM_CORES=8`` (the margins now from the
+top's configuration), once the clean chain's engine ECO had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - nets rerouted
+     - detailed route
+   * - 1
+     - 6,773 (3,690 on changed cells, 3,083 on their neighbours)
+     - 7,556 and 593 violations after the first two passes, then DRT-1231
+       on ``u_collector.g_engine[3].queue[2][60]`` (``SI``)
+   * - 2
+     - 6,774 (that pin's net too)
+     - 7,556 and 594, then DRT-1231 on ``u_tone_fifo.entries[3][70]``
+       (``D``)
+   * - 3
+     - 6,775
+     - stopped by hand at its start
+
+The neighbours' nets did not keep the router from stopping: each try met a
+new pin on a kept net in its third pass, about 35 minutes in. The ECO's
+placement, repeated and saved (repair only, as run t6p), shows why: both
+flops have hold buffers abutting them in the row above or below
+(``hold18423`` right above ``queue[2][60]``, ``hold19946`` right below
+``entries[3][70]``), which the rule of the same row did not reach, while the
+sixth pass's second pin, ``queue[3][28]``, with ``hold20330`` beside it in
+its row, did not stop these tries. The neighbours now include the rows just
+above and below; on the saved placement both flops are then among their
+buffers' neighbours. This rule has not yet been through a detailed route. Try 3 was
+stopped because the guard that keeps two detailed routes from running
+together had held the clean chain's top route for 32 minutes; t6f has no
+result.
+
 Reset synchronizers before the tree
 -----------------------------------
 
