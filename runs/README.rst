@@ -487,6 +487,39 @@ corner).
      - 0
      - 48,972
      - 8,354
+   * - t6f
+     - top
+     - ECO of t6e (flow of 7f2c315), engine e3's views
+     - ECO, stopped three times in detailed route (DRT-1231)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - clean main
+     - engine
+     - 324774a, from a clean checkout (RTL dc5d3f0)
+     - finish
+     - +6.1 (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 0
+     - 0
+     - 53,474
+     - 7,839
+   * - clean eco
+     - engine
+     - ECO of clean main (324774a)
+     - ECO, finish, sign-off PASS
+     - +14.0 (sign-off)
+     - 0
+     - +14.3 ps (sign-off)
+     - 0
+     - 0
+     - 53,474
+     - 7,858
 
 The records:
 
@@ -516,3 +549,7 @@ The records:
   and its sign-off.
 - ``sixth_pass.rst``: the RTL in Icarus 12, clock gates sized by their
   registers, engine run e3 and its sign-off, top run t6 and its ECO.
+- ``seventh_pass.rst``: top run t6f and the ECO's reroute of neighbours'
+  nets, the reset synchronizers before the tree, and ``make signoff`` from
+  a clean checkout (runs clean main and clean eco, in a build folder of
+  their own).

@@ -11,12 +11,13 @@ status record per subframe leave on a 128-bit valid/ready port. It is built
 in ASAP7 on an approved cell list for 900 MHz at SS, as a top (`epd_top`)
 with four copies of a hardened engine (`epd_engine`) and 19 SRAMs.
 
-**Status: not signed off.** The engine of the current RTL signed off
-(SIGNOFF PASS, engine run e3, RTL dc5d3f0). The top has not passed a whole
-`signoff run`: its latest routed run t6e (t6 after one ECO round, engine
-run e3 inside) is in `runs/sixth_pass.rst` with the checks that ran, and its
-open items are listed below and in `signoff/pending`. No release has been
-made.
+**Status: not signed off.** The engine signs off from a clean checkout:
+`make signoff` in an empty build folder rebuilt it equal to engine run e3
+through routing, and its ECO variant gave SIGNOFF PASS (runs/seventh_pass.rst).
+That chain's top had reached detailed routing at the end of this pass, and
+the top has not yet passed a whole `signoff run`: its latest measured run is
+t6e (runs/sixth_pass.rst), with the open items below and in
+`signoff/pending`. No release has been made.
 
 ![Routed top: four engines in a row, the east end and its three SRAMs](runs/epd_top_route.png)
 
@@ -29,7 +30,8 @@ e3 is the signed-off engine.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine, full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | engine run e3 (RTL dc5d3f0) |
+| engine, full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clone); e3: 28 | clean-checkout chain, engine variant eco (324774a); engine run e3 |
+| clk_core setup / hold, engine ECO | 0 | +14.0 ps / +14.3 ps | clean-checkout chain, engine variant eco |
 | clk_core setup, engine | 0 at SS, 1.1111 ns | +6.1 ps | engine run e3 |
 | hold, engine | 0 at every corner | +2.4 ps | engine run e3 |
 | engine clock | latest sink 280 ps, spread 40 ps (both levels' budget) | 231.6 to 269.3 ps at SS, mean 250.6 ps | engine run e3's views |
@@ -54,39 +56,39 @@ e3 is the signed-off engine.
 
 ## Closed and open
 
-Closed in this pass (`runs/sixth_pass.rst`):
+Closed in this pass (`runs/seventh_pass.rst`):
 
-- The RTL runs in Icarus 12 as in 13 (the CI's X check had stopped): four
-  self-waking procedural blocks and one port connection rewritten; bench,
-  coverage and mutants pass on the new RTL.
-- Register clock-pin slew: clock gates sized by their registers and wide
-  `clk_fe` leaves cut; no pin over 60 ps at TT on the routed top.
-- Top slew: met at every corner after the ECO.
-- Engine of the current RTL routed and signed off (run e3), its clock
-  within the 280 ps budget; the top's ECO pads the engine pins for its
-  earlier views.
+- `make signoff` resumes across sessions (stamps hold the checksum of each
+  database signed off) and times the routed variant only, for its
+  parasitics; the engine's half of it ran from a clean checkout to SIGNOFF
+  PASS (setup +14.0 ps, hold +14.3 ps).
+- The reset synchronizers' first stages stand beside their pins before the
+  clock tree is built, the cause of t6e's 0.1 ps over the insertion limit.
+- The top's ECO margins are 15 ps of setup and 10 ps of hold, from t6e's
+  sign-off, which read 12 ps and 5 ps worse than the ECO.
 
 Open:
 
 - Top sign-off: run t6e's setup (-1.7 ps, 2 endpoints) and hold (-0.2 ps,
-  2 endpoints) misses. Run t6f, a second ECO round with wider margins,
-  stopped in its detailed route on DRT-1231 (two untouched flops beside new
-  hold buffers); the ECO now retries with those nets rerouted, and t6f was
-  started again without a result in this pass. No whole `signoff run` of the top has ended
-  on a t6 layout, so drc, lvs, ir, power, gatesim, mutants and levels are
-  last measured on run t4 (all but levels passed there).
-- Flat hold at FF out of engine 3 (-5.4 ps): the views read these paths
-  5 ps better than flat timing; run t6f's 10 ps hold margin is meant for
+  2 endpoints) misses. The second ECO round t6f stopped in its detailed
+  route on DRT-1231 three times, each on a flop whose wiring it had kept
+  beside or above new hold buffers; the ECO now reroutes the nets of cells
+  abutting changed ones in their row and the rows above and below, and
+  starts again from its source after such a stop, which has not yet been
+  through a detailed route on the top. No whole `signoff run` of the top
+  has ended on a t6 layout, so drc, lvs, ir, power, gatesim, mutants and
+  levels are last measured on run t4 (all but levels passed there).
+- The clean-checkout chain's top (`make signoff`, new netlist of the
+  committed RTL, tree stage with the synchronizers in place: 2,945 hold
+  buffers, setup +25 ps on estimates) was in detailed routing at the end of
+  the pass; its ECO, sign-off, own checks and views are to come.
+- Flat hold at FF out of engine 3 (-5.4 ps on t6e): the views read these
+  paths 5 ps better than flat timing; the 10 ps ECO hold margin is meant for
   them, not yet measured.
-- Clock insertion 0.1 ps over 595 ps at SS, at the core reset's first
-  synchronizer stage that the ECO moves beside its pin.
-- Run t6 keeps the placement of RTL eea18af's synthesis; the committed RTL
-  (rewritten for Icarus 12, proved equal by sign-off's `equiv`) synthesizes
-  to another netlist, which no run has placed, so a build from this commit
-  does not reproduce run t6.
-- `make signoff` has not been run from a clean checkout, so no release
-  exists; hand-off views, the cell-list report of the release and the
-  integration notes' final figures wait for it.
+- No release exists; hand-off views (tried on t6e: all 23 files built, the
+  manifest failed on t6e's unfinished sign-off, as it should), the
+  cell-list report of the release and the integration notes' final figures
+  wait for the clean chain.
 - The top bench leaves one FIFO mutant alive and the engine bench six, all
   within the bar; one engine mutant (the slot bit of the covariance SRAM
   address) cannot be seen at the ports (runs/verification.rst).
