@@ -162,3 +162,11 @@ after ran at 324774a.
        33.35 mW, cell area 7,858.4 um2. ``lock`` was not applicable: the
        clone had no copy of the locked limits beside it (it has since, for
        the top)
+
+CI
+--
+
+``.ci/run`` in a fresh clone of 7748168's successor (the README and run
+table commit), with Icarus 12 first on ``PATH``, an empty ``HOME`` and
+``NUM_CORES=4``: exit 0 in about 35 minutes (lock not applicable in a
+clone without the locked limits beside it).
