@@ -162,6 +162,26 @@ after ran at 324774a.
        33.35 mW, cell area 7,858.4 um2. ``lock`` was not applicable: the
        clone had no copy of the locked limits beside it (it has since, for
        the top)
+   * - top ``main``, synthesis to final report
+     - new netlist of the committed RTL; both reset synchronizers moved
+       beside their pins before the tree; tree stage: 660 padding stages
+       (68 taken back), 2,945 hold buffers (t6: 3,257), setup +25.0 ps on
+       estimates after repair; global route: setup -208.3 ps on its
+       estimates (t6: -204.6); detailed route 0 violations (88.6 minutes of
+       which about 36 paused beside t6f, 28.8 GB); final report setup
+       -52.8 ps (TNS -1.10 ns), hold -27.2 ps
+   * - ``signoff run --only parasitics,slack,clocks,electrical`` of top
+       ``main``
+     - setup -52.8 ps at SS (80 endpoints, 1.10 ns in all; worst
+       ``u_collector.state[0]`` to ``u_collector.sram_wdata[4]``), hold
+       -25.0 ps at FF (210 endpoints; collector SRAM write data into the LLR
+       buffer) and -13.8 ps at TT (18, tone inputs into ``u_capture``);
+       4 pins over the slew limit at SS (worst 362.5 ps); 4 register clock
+       pins at 60.3 ps at TT against 60 (``clk_fe``, at
+       ``u_tone_fifo.write_gray[1]``); port skew and the tree pass
+   * - top ECO ``eco``
+     - started at the end of this pass, with the neighbours of the rows
+       above and below; no result here
 
 CI
 --

@@ -14,7 +14,7 @@ with four copies of a hardened engine (`epd_engine`) and 19 SRAMs.
 **Status: not signed off.** The engine signs off from a clean checkout:
 `make signoff` in an empty build folder rebuilt it equal to engine run e3
 through routing, and its ECO variant gave SIGNOFF PASS (runs/seventh_pass.rst).
-That chain's top had reached detailed routing at the end of this pass, and
+That chain's top was routed and in its ECO at the end of this pass, and
 the top has not yet passed a whole `signoff run`: its latest measured run is
 t6e (runs/sixth_pass.rst), with the open items below and in
 `signoff/pending`. No release has been made.
@@ -79,9 +79,11 @@ Open:
   has ended on a t6 layout, so drc, lvs, ir, power, gatesim, mutants and
   levels are last measured on run t4 (all but levels passed there).
 - The clean-checkout chain's top (`make signoff`, new netlist of the
-  committed RTL, tree stage with the synchronizers in place: 2,945 hold
-  buffers, setup +25 ps on estimates) was in detailed routing at the end of
-  the pass; its ECO, sign-off, own checks and views are to come.
+  committed RTL) routed with 0 violations; timed by sign-off before its ECO:
+  setup -52.8 ps at SS (80 endpoints), hold -25.0 ps at FF (210), 4 slew
+  pins at SS, 4 `clk_fe` register clock pins at 60.3 ps at TT against 60.
+  Its ECO was started at the end of the pass; its sign-off, own checks and
+  views are to come.
 - Flat hold at FF out of engine 3 (-5.4 ps on t6e): the views read these
   paths 5 ps better than flat timing; the 10 ps ECO hold margin is meant for
   them, not yet measured.
