@@ -520,6 +520,17 @@ corner).
      - 0
      - 53,474
      - 7,858
+   * - clean main
+     - top
+     - 324774a, from a clean checkout
+     - finish
+     - -52.8 (sign-off -52.8)
+     - -1.101
+     - -25.0 ps FF (sign-off)
+     - 0
+     - 0
+     - 49,366
+     - -
 
 The records:
 
