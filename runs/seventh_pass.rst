@@ -181,7 +181,10 @@ after ran at 324774a.
        ``u_tone_fifo.write_gray[1]``); port skew and the tree pass
    * - top ECO ``eco``
      - started at the end of this pass, with the neighbours of the rows
-       above and below; no result here
+       above and below: one clock leaf split (64 um), 17 slew buffers, 84
+       gates resized for setup (repair's worst +15.9 ps), 2,352 hold
+       buffers, 15,097 nets rerouted (6,117 on changed cells, 8,980 on
+       their neighbours); in detailed route at landing, no result here
 
 CI
 --
