@@ -7,12 +7,27 @@
 source $::env(PROJECT_DIR)/flow/epd_top/reset_sync.tcl
 set block [ord::get_db_block]
 place_reset_synchronizers 10.0
-# Clock leaves that span far
-# A few of the tree builder's leaf nets reach registers 120 um apart, whose
-# clock pins then see up to 176 ps of slew at TT against 60. Such a leaf's
-# farther half moves to a second buffer of the same kind, fed from the same
-# net, so that the registers stay at the same depth.
+# Clock leaves that stand far from their registers or span far
+# A leaf's loads are its registers; a dummy load that the tree builder hung on the net for balance (an
+# inverter or buffer whose output drives nothing) stays with the driver and does not count. The clean
+# checkout's routed top (run clean main) had a clk_fe leaf BUFx12 74 um west of all its seven registers, whose
+# farthest clock pins read 60.3 ps of slew at TT against 60: a leaf driver more than 30 um from its
+# nearest register moves, with its dummy loads, to its registers' centre, so that the wire moves ahead
+# of the buffer and the registers keep their depth.
+# A few of the tree builder's leaf nets reach registers 120 um apart, whose clock pins then see up to
+# 176 ps of slew at TT against 60. Such a leaf's farther half moves to a second buffer of the same kind,
+# fed from the same net, so that the registers stay at the same depth.
+proc eco_dummy_load {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set out [$inst findITerm Y]
+  return [expr {$out ne "NULL" && [$out getNet] eq "NULL"}]
+}
+set move_gap 30.0
 set split_span 60.0
+set moves 0
 set splits 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -28,9 +43,14 @@ foreach net [$block getNets] {
     continue
   }
   set loads {}
+  set dummies {}
   set leaf 1
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[eco_dummy_load $iterm]} {
+      lappend dummies [$iterm getInst]
       continue
     }
     set load_master [[$iterm getInst] getMaster]
@@ -44,6 +64,20 @@ foreach net [$block getNets] {
     continue
   }
   lassign [iterm_xy $driver] dx dy
+  set gap [tcl::mathfunc::min {*}[lmap load $loads {
+    expr {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)}}]]
+  if {$gap > $move_gap} {
+    set cx [mean [lmap load $loads {lindex $load 1}]]
+    set cy [mean [lmap load $loads {lindex $load 2}]]
+    foreach inst [concat [list $source] $dummies] {
+      $inst setLocation [ord::microns_to_dbu $cx] [ord::microns_to_dbu $cy]
+    }
+    incr moves
+    puts [format "eco: %s driver moved %.0f um to its %d registers at %.1f %.1f" \
+      [$net getName] [expr {abs($cx - $dx) + abs($cy - $dy)}] [llength $loads] $cx $cy]
+    set dx $cx
+    set dy $cy
+  }
   set xs [concat [lmap load $loads {lindex $load 1}] $dx]
   set ys [concat [lmap load $loads {lindex $load 2}] $dy]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -75,7 +109,7 @@ foreach net [$block getNets] {
   puts [format "eco: %s split, %d of %d registers to a buffer at %.1f %.1f (span %.0f um)" \
     [$net getName] [llength $far] [llength $loads] $cx $cy [expr {$width + $height}]]
 }
-puts "eco: $splits clock leaves split"
+puts "eco: $moves clock leaf drivers moved, $splits clock leaves split"
 
 # Engine clock pins padded for the engine views' latency
 # The tree balanced each engine pin for the engine latency of the views it was built on (written beside
