@@ -163,6 +163,10 @@ $(ENGINE_VIEWS) &: $(ENGINE_RESULTS)/$(ABSTRACT_STAGE).odb $(ENGINE_RESULTS)/$(A
 # parasitics of that run (so it follows a signoff run of ECO_FROM), reroutes the touched nets
 # (flow/eco.tcl) and writes this variant's final database, report and GDS.
 ECO_FROM ?= main
+# ECO_REROUTE_ALL_<level> = 1: the ECO reroutes every net on its guides, not only those near its changes.
+# The top's incremental reroutes stopped on DRT-1231 in every try of runs t6f and clean eco.
+ECO_REROUTE_ALL_epd_engine ?= 0
+ECO_REROUTE_ALL_epd_top ?= 1
 # ECO_SIGNOFF: the signoff run whose parasitics the ECO reads
 ECO_SIGNOFF ?= build/signoff/$*
 eco-%: $(CELL_LIST)
@@ -174,18 +178,21 @@ eco-%: $(CELL_LIST)
 	for stem in 5_route 6_1_fill 6_final; do \
 		cp $(CURDIR)/build/$*/results/asap7/$*/$(ECO_FROM)/6_final.sdc $(call results,$*)/$$stem.sdc; done
 	# A try that the router stops on pins without access point (DRT-1231) adds them to the retry list and
-	# fails; the next try starts again from the source and reroutes their nets too (flow/eco.tcl).
+	# fails; the next try starts again from the source and reroutes every net on its guides
+	# (ECO_REROUTE_ALL, flow/eco.tcl), which ECO_REROUTE_ALL_<level> asks for from the first try. A stop
+	# in that mode ends the ECO.
 	rm -f $(call results,$*)/6_0_eco_retry_pins.txt
-	@for try in 1 2 3 4; do \
+	@reroute=$(ECO_REROUTE_ALL_$*); for try in 1 2; do \
 		if $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 			ECO_SOURCE=$(CURDIR)/build/$*/results/asap7/$*/$(ECO_FROM)/6_final.odb \
 			ECO_SDC=$(CURDIR)/build/$*/results/asap7/$*/$(ECO_FROM)/6_final.sdc \
 			ECO_SPEF_DIR=$(CURDIR)/$(ECO_SIGNOFF)/parasitics \
+			ECO_REROUTE_ALL=$$reroute \
 			ECO_RETRY_PINS=$(call results,$*)/6_0_eco_retry_pins.txt; then break; fi; \
 		count=$$(cat $(call results,$*)/6_0_eco_retry_pins.txt 2>/dev/null | wc -l); \
-		if [ "$$count" -le "$${last:-0}" ] || [ $$try = 4 ]; then echo "eco-$*: try $$try failed"; exit 1; fi; \
+		if [ "$$count" = 0 ] || [ "$$reroute" = 1 ]; then echo "eco-$*: try $$try failed"; exit 1; fi; \
 		cp $(CURDIR)/build/$*/logs/asap7/$*/$(FLOW_VARIANT)/6_0_eco.log $(CURDIR)/build/$*/logs/asap7/$*/$(FLOW_VARIANT)/6_0_eco_try$$try.log; \
-		last=$$count; echo "eco-$*: try $$try stopped on DRT-1231, $$count pins to reroute; starting again"; \
+		reroute=1; echo "eco-$*: try $$try stopped on DRT-1231 ($$count pins); starting again with every net rerouted"; \
 	done
 	@$(call orfs,$*) do-6_report do-gds
 	echo $(ECO_FROM) > $(call results,$*)/eco_from

@@ -180,6 +180,19 @@ foreach pin $retry_pins {
   }
   dict set touched [[$iterm getNet] getName] [$iterm getNet]
 }
+# ECO_REROUTE_ALL=1 reroutes every signal and clock net on its kept global-route guides. A stop on
+# DRT-1231 came back on a new pin in each try of the incremental reroute (three in top run t6f, two in
+# the clean checkout's top ECO), while the full routes of the same layouts, which find every pin's
+# access before any wire stands, never stopped on it; the ECO target turns this on after such a stop.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"}]
+if {$reroute_all} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "eco: every signal and clock net is rerouted (ECO_REROUTE_ALL)"
+}
 puts "eco: [expr {[dict size $after] - [dict size $before] + $removed}] instances added, $removed removed;\
   [dict size $touched] nets rerouted ($own on changed cells, $neighbours more on their neighbours,\
   [llength $retry_pins] pins from earlier tries)"
