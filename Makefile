@@ -37,8 +37,8 @@ cells-report-epd_top: synth-epd_top
 # signoff's own. CELLS_RUNS_<level> names the routed run and its ECO, by default those of the sign-off.
 .PHONY: cells-report cells-selftest
 CELLS_REPORT ?= runs/cell_list_report.txt
-CELLS_RUNS_epd_engine ?= $(ROUTED_VARIANT) $(ECO_VARIANT)
-CELLS_RUNS_epd_top ?= $(ROUTED_VARIANT) $(ECO_VARIANT)
+CELLS_RUNS_epd_engine ?= $(ROUTED_VARIANT) $(ECO_ROUNDS_epd_engine)
+CELLS_RUNS_epd_top ?= $(ROUTED_VARIANT) $(ECO_ROUNDS_epd_top)
 cells_run = build/$(1)/results/asap7/$(1)/$(2)
 cells_placed = $(foreach level,$(LEVELS),$(foreach run,$(CELLS_RUNS_$(level)),\
 	$(wildcard $(call cells_run,$(level),$(run))/3_place.odb)))
@@ -250,51 +250,68 @@ ci: $(addprefix ci-signoff-,$(LEVELS)) xcheck cells-selftest cells-report-epd_en
 # Rebuilds each level to GDS from a clean checkout, runs the command at both
 # levels and then the project's own checks on signoff's netlists and
 # parasitics. It takes hours and stays out of CI.
-# Each level is routed as ROUTED_VARIANT, signed off once for the extracted
-# parasitics that its ECO reads, repaired as ECO_VARIANT and signed off again.
-# The first run times the routed layout only (ROUTED_CHECKS, in a folder of its own), which
-# extracts the parasitics; its verdict is partial and does not stop the chain. The second,
-# whole run's verdict is the level's.
-# The top is built on the engine's ECO variant.
+# Each level is routed as ROUTED_VARIANT and then repaired by its ECO rounds (ECO_ROUNDS_<level>), each
+# from the one before. Ahead of each round its source is timed by sign-off for the extracted parasitics
+# that the round reads (ROUTED_CHECKS, in build/signoff/LEVEL-SOURCE); that verdict is partial and does
+# not stop the chain. The last round's whole run is the level's verdict.
+# The top is built on the engine's last round.
 # The chain outlasts a session, so it resumes: a stamp under build/stamps holds
-# the checksum of the database that a sign-off read (for the ECO variant, one
+# the checksum of the database that a sign-off read (for the last round, one
 # that passed), and a step is skipped only while that database is unchanged.
 ROUTED_VARIANT ?= main
 ECO_VARIANT ?= eco
+# The top's first round (15 ps setup and 10 ps hold margin, every net rerouted) left one setup endpoint
+# 13.5 ps short and two slew pins at SS in the clean checkout's run, with the flow's final timing equal
+# to sign-off's; its second round repairs those with 5 ps of setup margin, and 6 ps of hold margin for
+# the paths out of the engines that flat timing reads 5.1 ps worse than the views, and reroutes only
+# what changed.
+ECO_ROUNDS_epd_engine ?= $(ECO_VARIANT)
+ECO_ROUNDS_epd_top ?= $(ECO_VARIANT) $(ECO_VARIANT)2
+ECO_ARGS_epd_top_$(ECO_VARIANT)2 ?= ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_REROUTE_ALL_epd_top=0
+final_variant = $(lastword $(ECO_ROUNDS_$(1)))
 signoff_vars_epd_engine = -D variant=$(1)
-signoff_vars_epd_top = -D variant=$(1) -D engine_variant=$(ECO_VARIANT)
+signoff_vars_epd_top = -D variant=$(1) -D engine_variant=$(call final_variant,epd_engine)
 STAMPS = build/stamps
 ROUTED_CHECKS ?= parasitics,slack,clocks,electrical
-# The ECO variant's run writes its figures into runs/signoff.csv, which is then committed with the
+# The last round's run writes its figures into runs/signoff.csv, which is then committed with the
 # run's records ('record' compares later runs with them). SIGNOFF_RECORD= leaves the file alone.
 SIGNOFF_RECORD ?= --record
 stamp_current = { test -f $(1) -a -f $(2) && test "$$(md5sum < $(2))" = "$$(cat $(1))"; }
+# $(call eco_round,LEVEL,ROUND): shell lines that build ROUND from the variant named by $$prev unless
+# ROUND stands (its eco_from), and then set prev to ROUND
+eco_round = if [ ! -f build/$(1)/results/asap7/$(1)/$(2)/eco_from ]; then \
+		if [ $$prev = $(ROUTED_VARIANT) ]; then \
+			$(MAKE) --no-print-directory finish-$(1) FLOW_VARIANT=$(ROUTED_VARIANT) \
+				ENGINE_VARIANT=$(call final_variant,epd_engine); fi; \
+		source=build/$(1)/results/asap7/$(1)/$$prev/6_final.odb; \
+		if ! $(call stamp_current,$(STAMPS)/$(1).$$prev.done,$$source); then \
+			signoff run signoff/$(1).toml $(call signoff_vars_$(1),$$prev) \
+				--only $(ROUTED_CHECKS) --out build/signoff/$(1)-$$prev || true; \
+			md5sum < $$source > $(STAMPS)/$(1).$$prev.done; fi; \
+		$(MAKE) --no-print-directory eco-$(1) FLOW_VARIANT=$(2) ENGINE_VARIANT=$(call final_variant,epd_engine) \
+			ECO_FROM=$$prev ECO_SIGNOFF=build/signoff/$(1)-$$prev $(ECO_ARGS_$(1)_$(2)); \
+	fi; \
+	prev=$(2);
 
 .PHONY: signoff own-checks views
 signoff-epd_top: signoff-epd_engine
 
 signoff-%:
 	mkdir -p $(STAMPS)
-	if $(call stamp_current,$(STAMPS)/$*.$(ECO_VARIANT).pass,build/$*/results/asap7/$*/$(ECO_VARIANT)/6_final.odb); then \
-		echo "signoff-$*: $(ECO_VARIANT) passed on its current database"; exit 0; fi; \
-	if [ ! -f build/$*/results/asap7/$*/$(ECO_VARIANT)/eco_from ]; then \
-		$(MAKE) --no-print-directory finish-$* FLOW_VARIANT=$(ROUTED_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT); \
-		routed=build/$*/results/asap7/$*/$(ROUTED_VARIANT)/6_final.odb; \
-		if ! $(call stamp_current,$(STAMPS)/$*.$(ROUTED_VARIANT).done,$$routed); then \
-			signoff run signoff/$*.toml $(call signoff_vars_$*,$(ROUTED_VARIANT)) \
-				--only $(ROUTED_CHECKS) --out build/signoff/$*-$(ROUTED_VARIANT) || true; \
-			md5sum < $$routed > $(STAMPS)/$*.$(ROUTED_VARIANT).done; fi; \
-		$(MAKE) --no-print-directory eco-$* FLOW_VARIANT=$(ECO_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT) ECO_FROM=$(ROUTED_VARIANT) \
-			ECO_SIGNOFF=build/signoff/$*-$(ROUTED_VARIANT); \
-	fi; \
-	signoff run signoff/$*.toml $(call signoff_vars_$*,$(ECO_VARIANT)) $(SIGNOFF_RECORD); \
-	md5sum < build/$*/results/asap7/$*/$(ECO_VARIANT)/6_final.odb > $(STAMPS)/$*.$(ECO_VARIANT).pass
+	if $(call stamp_current,$(STAMPS)/$*.$(call final_variant,$*).pass,build/$*/results/asap7/$*/$(call final_variant,$*)/6_final.odb); then \
+		echo "signoff-$*: $(call final_variant,$*) passed on its current database"; exit 0; fi; \
+	prev=$(ROUTED_VARIANT); \
+	$(foreach round,$(ECO_ROUNDS_$*),$(call eco_round,$*,$(round))) \
+	signoff run signoff/$*.toml $(call signoff_vars_$*,$(call final_variant,$*)) $(SIGNOFF_RECORD); \
+	md5sum < build/$*/results/asap7/$*/$(call final_variant,$*)/6_final.odb > $(STAMPS)/$*.$(call final_variant,$*).pass
 
 own-checks: xcheck scan-shift flat-timing clock-tree cells-report
-	$(MAKE) --no-print-directory check-floorplan-epd_engine check-floorplan-epd_top CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory check-floorplan-epd_engine CHECK_STAGE=6_final FLOW_VARIANT=$(ENGINE_VARIANT)
+	$(MAKE) --no-print-directory check-floorplan-epd_top CHECK_STAGE=6_final
 
 signoff: signoff-epd_engine signoff-epd_top
-	$(MAKE) --no-print-directory own-checks views FLOW_VARIANT=$(ECO_VARIANT) ENGINE_VARIANT=$(ECO_VARIANT)
+	$(MAKE) --no-print-directory own-checks views FLOW_VARIANT=$(call final_variant,epd_top) \
+		ENGINE_VARIANT=$(call final_variant,epd_engine)
 
 # Hand-off views
 # GDS, netlist, SPEF and SDC of each level as signed off, the engine's LEF and
