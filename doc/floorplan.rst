@@ -319,10 +319,29 @@ above and below (within 0.3 um, clock nets aside): the router stopped with
 DRT-1231, a pin without access point, on flops of run t6f whose wiring it
 had kept, with hold buffers beside them in the row and then right above or
 below them. Should
-it stop so all the same, the pins go to a retry list, and the ECO starts
-again from its source in a new session, rerouting their nets as well, up to
-four tries. A second route in the same session, on the half-routed database,
-diverged in run t6f (14,565 violations after its first pass, against 2,756).
+it stop so all the same, the pins go to a retry list and the ECO starts
+again from its source in a new session, now rerouting every signal and
+clock net on its kept global-route guides (``ECO_REROUTE_ALL``). A second
+route in the same session, on the half-routed database, diverged in run
+t6f (14,565 violations after its first pass, against 2,756). The top's
+incremental reroute stopped on a new pin in each try (three in t6f, two in
+the clean checkout's first round), so the top's first round reroutes every
+net from the start (``ECO_REROUTE_ALL_epd_top = 1``): 56,115 nets, 0
+violations in about 50 minutes, after which the flow's final setup figure
+equalled sign-off's.
+
+A level may take several rounds (``ECO_ROUNDS_<level>`` in the Makefile),
+each on sign-off's parasitics of the one before. The top's second round
+(``eco2``) repairs what the first left with 5 ps of setup margin and 6 ps
+of hold margin, the latter for the paths out of the engines that flat
+timing reads about 5 ps worse than the engine views, and reroutes only the
+nets near its few changes.
+
+Clock leaves are also mended ahead of the repair (``flow/epd_top/eco_pre.tcl``):
+a leaf driver more than 30 um from its nearest register moves to its
+registers' centre, and a leaf spanning more than 60 um splits its farther
+half onto a second buffer of the same kind; a dummy load that the tree
+builder hung on a leaf does not count as a register or a tree level.
 
 Engine views and runs
 ---------------------

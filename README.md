@@ -130,18 +130,20 @@ through placement with the floorplan check, and `signoff run --early` at
 both levels.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS. Each
-level is routed as `ROUTED_VARIANT` (`main`), timed once by `signoff run
---only parasitics,slack,clocks,electrical` (in `build/signoff/LEVEL-main/`)
-for the extracted parasitics that its ECO reads, repaired by `make eco-LEVEL`
-(`flow/eco.tcl`) as `ECO_VARIANT` (`eco`) and signed off again; the top is
-built on the engine's ECO variant. It then runs `make own-checks` (X check,
-scan shift, flat timing and clock tree across both levels at SS and FF,
-cell-list report, floorplan check) and `make views` (hand-off views and
-their manifest in `build/views/`). It takes hours and stays out of CI.
+level is routed as `ROUTED_VARIANT` (`main`) and repaired by its ECO rounds
+(`ECO_ROUNDS_epd_engine`: `eco`; `ECO_ROUNDS_epd_top`: `eco`, `eco2`), each
+by `make eco-LEVEL` (`flow/eco.tcl`) from the round before, on the
+parasitics of a `signoff run --only parasitics,slack,clocks,electrical` of
+its source (in `build/signoff/LEVEL-SOURCE/`). The last round of each level
+is signed off whole; the top is built on the engine's last round. It then
+runs `make own-checks` (X check, scan shift, flat timing and clock tree
+across both levels at SS and FF, cell-list report, floorplan check) and
+`make views` (hand-off views and their manifest in `build/views/`). It takes
+hours and stays out of CI.
 The chain takes longer than a working session, so it resumes where it
 stopped: `build/stamps/` holds the checksum of each database that a
 sign-off run read, and a step is skipped only while its database is
-unchanged. The ECO variant's sign-off runs with `--record`, so its figures
+unchanged. The last round's sign-off runs with `--record`, so its figures
 are the ones that `runs/signoff.csv` holds afterwards.
 `FLOW_VARIANT` names the build folder of a run and `ENGINE_VARIANT` the
 engine run that the top takes. The model's cases are rebuilt with
