@@ -264,10 +264,14 @@ ECO_VARIANT ?= eco
 # 13.5 ps short and two slew pins at SS in the clean checkout's run, with the flow's final timing equal
 # to sign-off's; its second round repairs those with 5 ps of setup margin, and 6 ps of hold margin for
 # the paths out of the engines that flat timing reads 5.1 ps worse than the views, and reroutes only
-# what changed.
+# what changed. That round's reroute slowed the input edge of one cell on the same path (setup -33.9 ps,
+# one endpoint), and flat timing still read hold -0.4 ps at FF on two paths out of the engines, which the
+# views time 9.1 ps (median of 280 capture registers) to 10.3 ps better than flat. The third round
+# repairs setup with 10 ps of margin and hold with 11 ps (299 endpoints under it at FF on the views).
 ECO_ROUNDS_epd_engine ?= $(ECO_VARIANT)
-ECO_ROUNDS_epd_top ?= $(ECO_VARIANT) $(ECO_VARIANT)2
+ECO_ROUNDS_epd_top ?= $(ECO_VARIANT) $(ECO_VARIANT)2 $(ECO_VARIANT)3
 ECO_ARGS_epd_top_$(ECO_VARIANT)2 ?= ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_REROUTE_ALL_epd_top=0
+ECO_ARGS_epd_top_$(ECO_VARIANT)3 ?= ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=11 ECO_REROUTE_ALL_epd_top=0
 final_variant = $(lastword $(ECO_ROUNDS_$(1)))
 signoff_vars_epd_engine = -D variant=$(1)
 signoff_vars_epd_top = -D variant=$(1) -D engine_variant=$(call final_variant,epd_engine)

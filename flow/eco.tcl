@@ -74,10 +74,20 @@ proc eco_neighbours {inst margin} {
   return [dict keys $found]
 }
 
+# An instance's state is its master, place, orientation and the net on each pin: the repair's pin
+# swaps move nets between pins of cells that stay where they are. In the clean checkout's top round
+# eco2 the pins of an OA211 were swapped without either net counting as touched; the router rerouted
+# them by itself (lvs passed), but their cell's neighbours were not rerouted with them. Such a cell
+# now counts as changed.
 proc eco_snapshot {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
   }
   return $found
 }
