@@ -78,9 +78,10 @@ First review
      - 0.5% to the engine, fed at its M6 pins, and 2.0% to the top, with
        bumps at most 50 um apart per rail modelled as points across each pad.
      - ``signoff`` ir at both levels with the bump map of the integration
-       notes. Engine: 0.147% over its M6 supply pins (engine runs fix and
-       eco), within its 0.5%. Top: not run yet (the top has no routed
-       database).
+       notes. Engine: 0.179% (1.25 mV) in the clean checkout's engine round
+       eco (its release run), within its 0.5%. Top: VSS 1.385% and VDD
+       1.343% at ``u_engine3`` in the clean checkout's top round eco2
+       (whole sign-off, eighth pass), within its 2.0%.
    * - R7
      - The Cholesky chain took 50 cycles against the bound of 48 with a
        Newton correction on y0 alone.
@@ -197,7 +198,10 @@ Second review
      - serious
      - Each engine is loaded at the top with its own sign-off run's power,
        SRAMs included; a top run without an engine power figure fails.
-     - ``signoff`` ir at the top after the engine's full run. Not run yet.
+     - ``signoff`` ir and power at the top after the engine's full run:
+       the clean checkout's top round eco2 loaded each engine with its
+       release run's 33.35 mW (macros 147.0 mW of 161.8 mW at TT) and
+       passed ir (VSS 1.385%, VDD 1.343%).
 
 Layout review
 -------------

@@ -74,26 +74,24 @@ balances its tree against the insertion delay below. The specification (section 
 sets the goal at 595 ps at SS at most for every ``clk_core`` register of
 both levels, within a 100 ps window.
 
-.. list-table:: ``clk_core`` insertion delay, not yet signed off
+.. list-table:: ``clk_core`` insertion delay
    :header-rows: 1
 
    * - measured from the ``clk_core`` port to
      - SS
      - FF
      - run
-   * - every register of both levels (31,915), earliest to latest
-     - 508.6 to 595.1 ps
-     - 337.5 to 405.6 ps
-     - project clock-tree check, top run t6e on engine run e3
-   * - the engines' registers, earliest to latest, before the ECO padded
-       each engine pin by one BUFx4
-     - 498.5 to 555.2 ps
-     - not measured
-     - project clock-tree check, top run t6 on engine run e3
+   * - every register and SRAM clock pin of both levels (31,915),
+       earliest to latest
+     - 504.4 to 579.4 ps
+     - 328.5 to 402.6 ps
+     - project clock-tree check, the clean checkout's top round eco2 on
+       its engine round eco
 
-At SS the latest register (the core reset's first synchronizer stage, which
-the ECO moves beside its pin) misses the goal by 0.1 ps; the window of
-100 ps holds at both corners, so the release figures will differ by little.
+The window of 100 ps holds at both corners (75.0 ps at SS, 74.1 ps at FF)
+and the latest register stands 15.6 ps inside the 595 ps goal at SS. The
+top is not signed off yet (see Known limits), so a later round may move
+these figures by a few picoseconds.
 
 .. list-table:: Port budgets (the timing-constraints document, section Port budgets)
    :header-rows: 1
@@ -231,30 +229,29 @@ pins. The figures below are estimates: the SRAM Liberty is typical only, and
 at the top each engine is loaded with the total power of its own sign-off
 run.
 
-.. list-table:: Power and static IR drop at TT (0.7 V), not yet signed off
+.. list-table:: Power and static IR drop at TT (0.7 V)
    :header-rows: 1
 
    * - figure
      - value
      - run
    * - total power on the workload test
-     - 161.9 mW, about 231 mA per rail
-     - sign-off, top run t1
+     - 161.8 mW, about 231 mA per rail
+     - sign-off, the clean checkout's top round eco2
    * - of which macros (engines and SRAMs)
      - 147.0 mW
-     - sign-off, top run t1
+     - as above
    * - one engine
      - 33.3 mW
-     - sign-off, engine run eco
+     - sign-off, the clean checkout's engine round eco (release run)
    * - drop inside the engine, VDD and VSS
-     - 0.147% each (budget 0.5%)
-     - sign-off, engine run eco
+     - 0.179% (budget 0.5%)
+     - as above
    * - drop at the top, VDD
-     - 1.34% (budget 2.0%)
-     - ``signoff run --only ir``, top run t1's layout with the present
-       M8 grid (run irt); passes in top run t4's sign-off
+     - 1.343% (budget 2.0%), at ``u_engine3``
+     - sign-off, the clean checkout's top round eco2
    * - drop at the top, VSS
-     - 1.38% (budget 2.0%)
+     - 1.385% (budget 2.0%), at ``u_engine3``
      - as above
 
 Views
@@ -265,9 +262,9 @@ Views
 each file's kind, size and SHA-256, the flow runs and the git commit, and
 fails when a view is missing or when sign-off's last run of a level was not
 of the runs named. No views have been collected from a signed-off top run
-yet; a trial on top run t6e and engine run e3 built all 23 files, and its
-manifest failed on t6e's sign-off, which had been stopped before its report
-(runs: seventh pass). The kit has one set of extraction rules, which
+yet, since the top is not signed off; a trial on top run t6e and engine run
+e3 built all 23 files, and its manifest failed on t6e's sign-off, which had
+been stopped before its report (runs: seventh pass). The kit has one set of extraction rules, which
 sign-off takes for every corner, so a level's three SPEF files are the same
 extraction.
 
@@ -318,9 +315,12 @@ Known limits
   elements are available is applied by the host.
 - The sets must not cover the PBCH and synchronization signals of subframes
   0 and 5, which the block does not exclude.
-- The top is not signed off. Its last whole sign-off (top run t4) failed
-  on slack, clock-pin slew, port slew and levels, and passed drc, lvs, ir,
-  power and the register match against the RTL. The timing groups of the
-  later top run t6e (its ECO on engine run e3) left only slack: setup
-  -1.7 ps at SS on 2 endpoints and hold -0.2 ps at FF on 2, besides the
-  clock insertion above.
+- The top is not signed off. Its latest whole sign-off (the clean
+  checkout's top round eco2) failed on slack alone: setup -33.9 ps at SS on
+  one endpoint (``u_collector.job_buffer`` to
+  ``u_decoder.gather.dematch.column_q[0]``); every other check passed,
+  drc, lvs, ir, power, clocks and the register match among them. Flat
+  timing of both levels reads hold -0.4 ps at FF on two paths out of the
+  engines, which the engines' views time about 9 ps better than flat
+  timing (run records, eighth pass): the modem's own flat timing should
+  allow for that on the engines' output words.

@@ -531,6 +531,39 @@ corner).
      - 0
      - 49,366
      - -
+   * - clean eco
+     - top
+     - ECO of clean main (61866c6, every net rerouted)
+     - ECO, finish
+     - -13.5 (sign-off -13.5)
+     - -0.013
+     - +4.7 ps FF (sign-off)
+     - 0
+     - 0
+     - 49,366
+     - -
+   * - clean eco2
+     - top
+     - ECO of clean eco (5da9a13, incremental)
+     - ECO, finish, whole sign-off FAIL (slack only)
+     - -33.9 (sign-off -33.9)
+     - -0.034
+     - +5.9 ps FF (sign-off)
+     - 0
+     - 0
+     - 49,366
+     - 8,260
+   * - clean eco3
+     - top
+     - ECO of clean eco2 (56e2445, incremental)
+     - ECO, detailed route at landing
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 49,366
+     - -
 
 The records:
 
@@ -564,3 +597,6 @@ The records:
   nets, the reset synchronizers before the tree, and ``make signoff`` from
   a clean checkout (runs clean main and clean eco, in a build folder of
   their own).
+- ``eighth_pass.rst``: the clean checkout's top ECO rounds (every net
+  rerouted, then incremental), its first whole sign-off since t4, the
+  engine's release run, and the views against flat timing at FF.

@@ -166,3 +166,92 @@ its nets' connections are those of round one; its input net ``net13748``
 (a BUFx6f, ``place13749``, driving 73 loads) was rerouted as a neighbour's
 net and reached ``_49152_`` with a slower edge. The repair had seen that
 net with round one's wiring, so its estimate did not hold.
+
+Whole sign-off of round eco2
+----------------------------
+
+``make signoff NUM_CORES=8`` at 5da9a13 (the chain found both levels'
+rounds built and ran ``signoff run signoff/epd_top.toml -D variant=eco2
+-D engine_variant=eco --record``), 48 minutes, drc 2,288 s: SIGNOFF FAIL,
+28 checks passed, failed: slack; not applicable: frozen, antenna, rebuilt,
+faults, record (written). It is the first whole sign-off of the top since
+run t4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - FAIL: setup -33.9 ps at SS on 1 of 19,974 endpoints, the path above;
+       setup +231.6 ps at TT, +275.1 ps at FF; hold +15.1 ps at SS,
+       +11.6 ps at TT, +5.9 ps at FF
+   * - clocks
+     - PASS, 16 of 16; worst register clock pin 48.8 ps at TT; mean clock
+       arrival 533.0 ps at SS over the top's own registers, skew 69.3 ps
+   * - electrical
+     - PASS, 13 of 13
+   * - ir
+     - PASS: VSS 1.385% (9.7 mV), VDD 1.343% (9.4 mV), both at ``u_engine3``
+       (491.76, 131.19), against 2.0%
+   * - power
+     - PASS: 161.8 mW on the workload test at TT, of which macros 147.0 mW
+   * - drc, lvs, routing
+     - PASS (deck on 432 of 2,160 windows, 0 markers; 0 shorts)
+   * - mutants
+     - PASS: 27 of 30 caught (90%), control 19 of 20
+   * - levels
+     - PASS: the engine's sign-off folder says PASS (its release run)
+   * - lock, design, size, bench, structure, equiv, placement, coverage,
+       crossings, parasitics, corners, gatesim, constrained, grid,
+       exceptions, sdc, macros, rtl, goals
+     - PASS
+
+Figures: 49,366 synthesized cells, 55,854 placed, cell area 8,260.1 um2,
+die 212,900.7 um2, wire 562,752 um, 40,246 timed endpoints.
+
+Own checks on round eco2's sign-off files (``CHECKS_DIR`` outside the
+build folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``clock-tree-SS``
+     - PASS: insertion 579.4 ps (limit 595), skew 75.0 ps (limit 100),
+       31,915 registers
+   * - ``clock-tree-FF``
+     - PASS: insertion 402.6 ps, skew 74.1 ps
+   * - ``flat-timing-func-SS``
+     - FAIL: setup -33.9 ps (as sign-off), hold +15.1 ps
+   * - ``flat-timing-func-FF``
+     - FAIL: hold -0.4 ps on two paths out of the engines (TNS -0.9 ps),
+       setup +284.1 ps
+
+Views against flat timing at FF
+-------------------------------
+
+An OpenSTA session of the top with the engines' FF views (as sign-off
+times it) and one of the flat netlists (``scripts/flat_timing.tcl``) timed
+the hold of the 280 ``u_collector.g_engine*.capture_word`` registers, which
+take the engines' output words: the views read them 9.1 ps better than
+flat timing at the median, 10.3 ps at most (on a few, flat timing reads
+up to 3.2 ps better). Under the views 2 of them are under 10 ps of hold
+slack, under flat timing 114. The cause inside the views was not found in
+this pass. An early cell-delay derate of 0.95 on the engine, meant to
+make the top's repair see those paths as flat timing does, changed no
+slack in OpenSTA, whether set on the library cells or the instances, with
+or without on-chip-variation analysis; it was not used. Under the views,
+299 of the top's registers are under 11 ps of hold slack at FF.
+
+Round eco3
+----------
+
+``make eco-epd_top FLOW_VARIANT=eco3 ENGINE_VARIANT=eco ECO_FROM=eco2
+ECO_SIGNOFF=build/signoff/epd_top ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=11
+ECO_REROUTE_ALL_epd_top=0 NUM_CORES=8`` (56e2445: the ECO now counts a
+cell whose pins were swapped as changed), on round eco2's sign-off
+parasitics: 3 setup endpoints repaired, 308 endpoints under the hold
+margin (306 hold buffers), 308 cells added, 4,952 nets rerouted (1,518 on
+changed cells, 3,434 on their neighbours).

@@ -13,84 +13,81 @@ with four copies of a hardened engine (`epd_engine`) and 19 SRAMs.
 
 **Status: not signed off.** The engine signs off from a clean checkout:
 `make signoff` in an empty build folder rebuilt it equal to engine run e3
-through routing, and its ECO variant gave SIGNOFF PASS (runs/seventh_pass.rst).
-That chain's top was routed and in its ECO at the end of this pass, and
-the top has not yet passed a whole `signoff run`: its latest measured run is
-t6e (runs/sixth_pass.rst), with the open items below and in
-`signoff/pending`. No release has been made.
+through routing, and its ECO round gave SIGNOFF PASS, and again under
+`signoff run --release` (runs/eighth_pass.rst). The same chain's top, after
+two ECO rounds, failed its whole `signoff run` on slack alone: setup
+-33.9 ps at SS on one endpoint, every other check passed (drc, lvs, ir,
+power, clocks, levels, mutants among them). A third round was routing at
+the end of this pass. No release has been made.
 
 ![Routed top: four engines in a row, the east end and its three SRAMs](runs/epd_top_route.png)
 
 ## Targets and results
 
 Figures name their run; `runs/README.rst` lists the runs and `runs/*.rst`
-hold their records. Top run t6 (placement of RTL eea18af's synthesis, tree
-of 93d7646) and its ECO t6e are the latest routed top; engine run
-e3 is the signed-off engine.
+hold their records. The clean-checkout chain (a clone at the commits named,
+an empty build folder, `make signoff NUM_CORES=8`) built engine round eco
+and top rounds eco and eco2 (its synthesis of the committed RTL, 49,366
+cells); the picture is top round eco2.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine, full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clone); e3: 28 | clean-checkout chain, engine variant eco (324774a); engine run e3 |
-| clk_core setup / hold, engine ECO | 0 | +14.0 ps / +14.3 ps | clean-checkout chain, engine variant eco |
-| clk_core setup, engine | 0 at SS, 1.1111 ns | +6.1 ps | engine run e3 |
-| hold, engine | 0 at every corner | +2.4 ps | engine run e3 |
-| engine clock | latest sink 280 ps, spread 40 ps (both levels' budget) | 231.6 to 269.3 ps at SS, mean 250.6 ps | engine run e3's views |
+| engine, full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also with `--release` | clean chain, engine round eco (release run at 17a3aca) |
+| clk_core setup / hold, engine | 0 | +14.0 ps at SS / +14.3 ps at FF | clean chain, engine round eco |
+| engine clock | latest sink 280 ps, spread 40 ps (both levels' budget) | 231.6 to 269.3 ps at SS, mean 250.6 ps | engine run e3's views (the clean engine's netlist and route equal e3's) |
 | engine scan chains | shift through every chain | 4 chains, 5,772 flops, pass | engine run e3's sign-off netlist |
-| top, full `signoff run` | SIGNOFF PASS | not run to the end: run t6e's was stopped after its timing groups to start a second ECO round (every check that had ended passed but slack) | top run t6e |
-| clk_core setup, top | 0 at SS | t6e: -1.7 ps on 2 endpoints (t4: -17.1 ps on 3) | top run t6e |
-| hold, top | 0 at every corner | t6e: -0.2 ps at FF on 2 endpoints (t4: -30.9 ps on 261) | top run t6e |
-| top slew, capacitance, fanout | 320 ps | met everywhere (t4: 6 pins over at SS) | top run t6e |
-| register clock-pin slew | 60 ps at TT | met (t4: 213 pins over, worst 168.6 ps) | top runs t6, t6e |
-| clk_core insertion, both levels | 595 ps | 595.1 ps at SS: not met by 0.1 ps (t4: 607.9 ps); 405.6 ps at FF | `make clock-tree-SS`, `-FF`, top run t6e |
-| clk_core skew, both levels | 100 ps | 86.6 ps at SS (t4: 104.2 ps); 68.1 ps at FF | `make clock-tree-SS`, `-FF`, top run t6e |
-| flat timing, both levels | 0 | SS: setup -1.7 ps (as sign-off), hold met; FF: hold -5.4 ps on 3 paths out of engine 3 | `make flat-timing`, top run t6e |
-| top IR drop | 2.0% | pass (run t1 regridded: VSS 1.38%, VDD 1.34%) | top run t4; run irt |
-| top `rtl` | every register matched | matched (7 of 29,550 points rest on random cycles) | top run t4 |
+| top, full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: slack only; 28 checks passed | clean chain, top round eco2 (5da9a13) |
+| clk_core setup, top | 0 at SS | -33.9 ps on 1 of 19,974 endpoints (round eco: -13.5 ps on 1) | clean chain, top round eco2 |
+| hold, top | 0 at every corner | +5.9 ps at FF, +11.6 ps at TT, +15.1 ps at SS | clean chain, top round eco2 |
+| top slew, capacitance, fanout | 320 ps | met (round eco: 2 pins over at SS) | clean chain, top round eco2 |
+| register clock-pin slew | 60 ps at TT | 48.8 ps (clean main: 60.3 ps on 4 `clk_fe` pins) | clean chain, top round eco2 |
+| clk_core insertion, both levels | 595 ps | 579.4 ps at SS, 402.6 ps at FF | `make clock-tree-SS`, `-FF`, clean chain, top round eco2 |
+| clk_core skew, both levels | 100 ps | 75.0 ps at SS, 74.1 ps at FF | as above |
+| flat timing, both levels | 0 | SS: setup -33.9 ps (as sign-off), hold +15.1 ps; FF: hold -0.4 ps on 2 paths out of the engines | `make flat-timing-func-SS`, `-FF`, clean chain, top round eco2 |
+| top IR drop | 2.0% | VSS 1.385%, VDD 1.343% | clean chain, top round eco2 |
+| top power at TT | (no limit) | 161.8 mW, macros 147.0 mW | clean chain, top round eco2 |
+| top `rtl` | every register matched | pass | clean chain, top round eco2 |
 | top scan chains | shift through every chain | 20 chains, 32,568 flops, pass | top run t6e's sign-off netlist with engine run e3's |
-| candidate reporting latency | 40 us | 26.7 us | top bench |
+| candidate reporting latency | 40 us | 26.7 us | top bench, clean chain, top round eco2 |
 | engine slot, two pairs | 1,846 cycles (N_RB = 6) | 1,548 cycles | engine bench |
 | factorization | 48 cycles | 34 cycles, asserted on every factorization | engine bench |
-| unapproved cells, SLVT share | 0, 28% per level | 0; SLVT 3.5% in the routed engine, 0.3% in the routed top | `make cells-report` on engine run e3 and top runs t6, t6e (`runs/cell_list_e3_t6e.txt`) |
-| top die area | 212,700 to 213,100 um2 | 212,901 um2 | top run t4 |
-| engine die area | 24,890 to 24,940 um2 | 24,914 um2 | engine run e3 |
+| unapproved cells, SLVT share | 0, 28% per level | 0; SLVT 3.5% in the routed engine, 0.4% in the routed top | `make cells-report`, clean chain (`runs/cell_list_clean_eco2.txt`) |
+| top die area | 212,700 to 213,100 um2 | 212,900.7 um2 | clean chain, top round eco2 |
+| engine die area | 24,890 to 24,940 um2 | 24,914 um2 | clean chain, engine round eco |
 
 ## Closed and open
 
-Closed in this pass (`runs/seventh_pass.rst`):
+Closed in this pass (`runs/eighth_pass.rst`):
 
-- `make signoff` resumes across sessions (stamps hold the checksum of each
-  database signed off) and times the routed variant only, for its
-  parasitics; the engine's half of it ran from a clean checkout to SIGNOFF
-  PASS (setup +14.0 ps, hold +14.3 ps).
-- The reset synchronizers' first stages stand beside their pins before the
-  clock tree is built, the cause of t6e's 0.1 ps over the insertion limit.
-- The top's ECO margins are 15 ps of setup and 10 ps of hold, from t6e's
-  sign-off, which read 12 ps and 5 ps worse than the ECO.
+- The four `clk_fe` register clock pins over 60 ps: their leaf buffer stood
+  74 um from its registers, hidden from the ECO's leaf check by a dummy
+  load; the ECO now moves such a driver to its registers (clocks passes,
+  worst pin 48.8 ps).
+- The top's ECO no longer stops on DRT-1231: its first round reroutes every
+  net on its kept guides (0 violations), and a level whose incremental
+  reroute stops starts again that way.
+- `make signoff` runs a list of ECO rounds per level (`ECO_ROUNDS_<level>`).
+- The engine passed `signoff run --release` (29 checks).
+- The top's first whole sign-off since t4: drc, lvs, ir (VSS 1.385%), power,
+  clocks, electrical, levels, mutants, gatesim and `rtl` pass.
 
 Open:
 
-- Top sign-off: run t6e's setup (-1.7 ps, 2 endpoints) and hold (-0.2 ps,
-  2 endpoints) misses. The second ECO round t6f stopped in its detailed
-  route on DRT-1231 three times, each on a flop whose wiring it had kept
-  beside or above new hold buffers; the ECO now reroutes the nets of cells
-  abutting changed ones in their row and the rows above and below, and
-  starts again from its source after such a stop, which has not yet been
-  through a detailed route on the top. No whole `signoff run` of the top
-  has ended on a t6 layout, so drc, lvs, ir, power, gatesim, mutants and
-  levels are last measured on run t4 (all but levels passed there).
-- The clean-checkout chain's top (`make signoff`, new netlist of the
-  committed RTL) routed with 0 violations; timed by sign-off before its ECO:
-  setup -52.8 ps at SS (80 endpoints), hold -25.0 ps at FF (210), 4 slew
-  pins at SS, 4 `clk_fe` register clock pins at 60.3 ps at TT against 60.
-  Its ECO was started at the end of the pass; its sign-off, own checks and
-  views are to come.
-- Flat hold at FF out of engine 3 (-5.4 ps on t6e): the views read these
-  paths 5 ps better than flat timing; the 10 ps ECO hold margin is meant for
-  them, not yet measured.
-- No release exists; hand-off views (tried on t6e: all 23 files built, the
-  manifest failed on t6e's unfinished sign-off, as it should), the
-  cell-list report of the release and the integration notes' final figures
-  wait for the clean chain.
+- Top sign-off: round eco2's setup miss of -33.9 ps at SS on one endpoint
+  (`u_collector.job_buffer` to `u_decoder.gather.dematch.column_q[0]`, listed
+  in `signoff/pending`); its incremental reroute slowed the edge into one
+  OA211 on that path, which the repair had judged on the old wiring. Round
+  eco3 (10 ps setup, 11 ps hold margin) was in its detailed route at the end
+  of the pass; its sign-off, the own checks and views on it are to come.
+- Flat hold at FF: -0.4 ps on two paths out of the engines into the
+  collector's capture registers. The engine views time those paths 9.1 ps
+  (median) to 10.3 ps better than flat timing, a gap whose cause inside the
+  views is not found; round eco3's 11 ps hold margin is meant to cover it,
+  not yet measured.
+- No release exists: it waits for the top's SIGNOFF PASS; the hand-off
+  views have not been collected from a signed-off top.
+- The top's scan shift has not yet run on the clean chain's netlist (last:
+  t6e, pass).
 - The top bench leaves one FIFO mutant alive and the engine bench six, all
   within the bar; one engine mutant (the slot bit of the covariance SRAM
   address) cannot be seen at the ports (runs/verification.rst).
