@@ -228,6 +228,14 @@ build folder):
    * - ``flat-timing-func-FF``
      - FAIL: hold -0.4 ps on two paths out of the engines (TNS -0.9 ps),
        setup +284.1 ps
+   * - ``scan-shift-epd_engine``
+     - PASS: 4 chains, 5,772 scan flops
+   * - ``scan-shift-epd_top``
+     - PASS: 20 chains, 32,568 scan flops (with the engine's sign-off
+       netlist)
+   * - ``cells-report`` (``runs/cell_list_clean_eco2.txt``)
+     - PASS on 14 netlists: 0 unapproved instances, SLVT 3.5% in the routed
+       engine and 0.4% in the routed top
 
 Views against flat timing at FF
 -------------------------------
@@ -255,3 +263,9 @@ cell whose pins were swapped as changed), on round eco2's sign-off
 parasitics: 3 setup endpoints repaired, 308 endpoints under the hold
 margin (306 hold buffers), 308 cells added, 4,952 nets rerouted (1,518 on
 changed cells, 3,434 on their neighbours).
+The setup repair again only swapped pins (3 cells, estimate +10.8 ps);
+with the new snapshot those cells counted as changed, so their nets and
+their neighbours' were rerouted with them. Repair of slew: 7 violations,
+2 buffers. The detailed route ended with 0 violations (6,289, 485 and 316
+after its first three passes) in about 50 minutes, and the flow's final
+report read setup +1.4 ps at SS and hold +7.7 ps.

@@ -35,7 +35,7 @@ cells); the picture is top round eco2.
 | engine, full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also with `--release` | clean chain, engine round eco (release run at 17a3aca) |
 | clk_core setup / hold, engine | 0 | +14.0 ps at SS / +14.3 ps at FF | clean chain, engine round eco |
 | engine clock | latest sink 280 ps, spread 40 ps (both levels' budget) | 231.6 to 269.3 ps at SS, mean 250.6 ps | engine run e3's views (the clean engine's netlist and route equal e3's) |
-| engine scan chains | shift through every chain | 4 chains, 5,772 flops, pass | engine run e3's sign-off netlist |
+| engine scan chains | shift through every chain | 4 chains, 5,772 flops, pass | clean chain, engine round eco's sign-off netlist |
 | top, full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: slack only; 28 checks passed | clean chain, top round eco2 (5da9a13) |
 | clk_core setup, top | 0 at SS | -33.9 ps on 1 of 19,974 endpoints (round eco: -13.5 ps on 1) | clean chain, top round eco2 |
 | hold, top | 0 at every corner | +5.9 ps at FF, +11.6 ps at TT, +15.1 ps at SS | clean chain, top round eco2 |
@@ -47,7 +47,7 @@ cells); the picture is top round eco2.
 | top IR drop | 2.0% | VSS 1.385%, VDD 1.343% | clean chain, top round eco2 |
 | top power at TT | (no limit) | 161.8 mW, macros 147.0 mW | clean chain, top round eco2 |
 | top `rtl` | every register matched | pass | clean chain, top round eco2 |
-| top scan chains | shift through every chain | 20 chains, 32,568 flops, pass | top run t6e's sign-off netlist with engine run e3's |
+| top scan chains | shift through every chain | 20 chains, 32,568 flops, pass | clean chain, top round eco2's sign-off netlist with engine round eco's |
 | candidate reporting latency | 40 us | 26.7 us | top bench, clean chain, top round eco2 |
 | engine slot, two pairs | 1,846 cycles (N_RB = 6) | 1,548 cycles | engine bench |
 | factorization | 48 cycles | 34 cycles, asserted on every factorization | engine bench |
@@ -86,8 +86,6 @@ Open:
   not yet measured.
 - No release exists: it waits for the top's SIGNOFF PASS; the hand-off
   views have not been collected from a signed-off top.
-- The top's scan shift has not yet run on the clean chain's netlist (last:
-  t6e, pass).
 - The top bench leaves one FIFO mutant alive and the engine bench six, all
   within the bar; one engine mutant (the slot bit of the covariance SRAM
   address) cannot be seen at the ports (runs/verification.rst).
