@@ -80,8 +80,8 @@ First review
      - ``signoff`` ir at both levels with the bump map of the integration
        notes. Engine: 0.179% (1.25 mV) in the clean checkout's engine round
        eco (its release run), within its 0.5%. Top: VSS 1.385% and VDD
-       1.343% at ``u_engine3`` in the clean checkout's top round eco2
-       (whole sign-off, eighth pass), within its 2.0%.
+       1.343% at ``u_engine3`` in the clean checkout's top rounds eco2 and
+       eco3 (whole sign-offs, eighth pass), within its 2.0%.
    * - R7
      - The Cholesky chain took 50 cycles against the bound of 48 with a
        Newton correction on y0 alone.
@@ -199,7 +199,7 @@ Second review
      - Each engine is loaded at the top with its own sign-off run's power,
        SRAMs included; a top run without an engine power figure fails.
      - ``signoff`` ir and power at the top after the engine's full run:
-       the clean checkout's top round eco2 loaded each engine with its
+       the clean checkout's top rounds eco2 and eco3 loaded each engine with its
        release run's 33.35 mW (macros 147.0 mW of 161.8 mW at TT) and
        passed ir (VSS 1.385%, VDD 1.343%).
 

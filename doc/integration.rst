@@ -9,8 +9,9 @@ the modem in the ``clk_core`` domain (900 MHz). The macro routes its signals
 on M1 to M7 and its power mesh on M8 and M9, whose straps are its supply
 pins.
 
-The top has not passed sign-off yet, so every figure below names the run
-that made it and may change with the release run.
+Both levels passed sign-off from a clean checkout (release 1.0): the
+engine as its ECO round eco, the top as its ECO round eco3. Every figure
+below names the run that made it.
 
 Pins
 ----
@@ -84,14 +85,12 @@ both levels, within a 100 ps window.
    * - every register and SRAM clock pin of both levels (31,915),
        earliest to latest
      - 504.4 to 579.4 ps
-     - 328.5 to 402.6 ps
-     - project clock-tree check, the clean checkout's top round eco2 on
-       its engine round eco
+     - 328.5 to 402.7 ps
+     - project clock-tree check, the clean checkout's top round eco3 on
+       its engine round eco (release 1.0)
 
-The window of 100 ps holds at both corners (75.0 ps at SS, 74.1 ps at FF)
-and the latest register stands 15.6 ps inside the 595 ps goal at SS. The
-top is not signed off yet (see Known limits), so a later round may move
-these figures by a few picoseconds.
+The window of 100 ps holds at both corners (75.0 ps at SS, 74.2 ps at FF)
+and the latest register stands 15.6 ps inside the 595 ps goal at SS.
 
 .. list-table:: Port budgets (the timing-constraints document, section Port budgets)
    :header-rows: 1
@@ -236,8 +235,8 @@ run.
      - value
      - run
    * - total power on the workload test
-     - 161.8 mW, about 231 mA per rail
-     - sign-off, the clean checkout's top round eco2
+     - 161.9 mW, about 231 mA per rail
+     - sign-off, the clean checkout's top round eco3
    * - of which macros (engines and SRAMs)
      - 147.0 mW
      - as above
@@ -249,7 +248,7 @@ run.
      - as above
    * - drop at the top, VDD
      - 1.343% (budget 2.0%), at ``u_engine3``
-     - sign-off, the clean checkout's top round eco2
+     - sign-off, the clean checkout's top round eco3
    * - drop at the top, VSS
      - 1.385% (budget 2.0%), at ``u_engine3``
      - as above
@@ -261,12 +260,14 @@ Views
 ``build/views/<level>/`` and writes ``build/views/manifest.txt``, which gives
 each file's kind, size and SHA-256, the flow runs and the git commit, and
 fails when a view is missing or when sign-off's last run of a level was not
-of the runs named. No views have been collected from a signed-off top run
-yet, since the top is not signed off; a trial on top run t6e and engine run
-e3 built all 23 files, and its manifest failed on t6e's sign-off, which had
-been stopped before its report (runs: seventh pass). The kit has one set of extraction rules, which
-sign-off takes for every corner, so a level's three SPEF files are the same
-extraction.
+of the runs named. Release 1.0's views come from the clean checkout's
+engine round eco and top round eco3, both signed off: 23 files, manifest
+PASS. Read as integration would read them (OpenSTA: the top's netlist,
+SPEF and functional SDC and the engine's Liberty model, all from the
+views, with the kit's cell and SRAM Liberty), the top gives setup +1.4 ps
+at SS and hold +9.2 ps at FF, the figures of its sign-off. The kit has one
+set of extraction rules, which sign-off takes for every corner, so a
+level's three SPEF files are the same extraction.
 
 .. list-table:: Hand-off views of each level
    :header-rows: 1
@@ -315,12 +316,8 @@ Known limits
   elements are available is applied by the host.
 - The sets must not cover the PBCH and synchronization signals of subframes
   0 and 5, which the block does not exclude.
-- The top is not signed off. Its latest whole sign-off (the clean
-  checkout's top round eco2) failed on slack alone: setup -33.9 ps at SS on
-  one endpoint (``u_collector.job_buffer`` to
-  ``u_decoder.gather.dematch.column_q[0]``); every other check passed,
-  drc, lvs, ir, power, clocks and the register match among them. Flat
-  timing of both levels reads hold -0.4 ps at FF on two paths out of the
-  engines, which the engines' views time about 9 ps better than flat
-  timing (run records, eighth pass): the modem's own flat timing should
-  allow for that on the engines' output words.
+- The engines' FF timing views time hold on the engines' output words
+  about 9 ps (10.3 ps at most) better than flat timing of both levels (run
+  records, eighth pass); the top's own repair allowed 11 ps for it, and flat
+  timing at FF passes with +1.8 ps. A modem that times the block from the
+  views alone should allow the same.

@@ -556,14 +556,14 @@ corner).
    * - clean eco3
      - top
      - ECO of clean eco2 (56e2445, incremental)
-     - ECO, detailed route at landing
-     - -
-     - -
-     - -
+     - ECO, finish, whole sign-off PASS
+     - +1.4 (sign-off +1.4)
      - 0
-     - -
+     - +9.2 ps FF (sign-off)
+     - 0
+     - 0
      - 49,366
-     - -
+     - 8,283
 
 The records:
 

@@ -233,7 +233,7 @@ build folder):
    * - ``scan-shift-epd_top``
      - PASS: 20 chains, 32,568 scan flops (with the engine's sign-off
        netlist)
-   * - ``cells-report`` (``runs/cell_list_clean_eco2.txt``)
+   * - ``cells-report`` (replaced in the repository by the report of round eco3)
      - PASS on 14 netlists: 0 unapproved instances, SLVT 3.5% in the routed
        engine and 0.4% in the routed top
 
@@ -269,3 +269,80 @@ their neighbours' were rerouted with them. Repair of slew: 7 violations,
 2 buffers. The detailed route ended with 0 violations (6,289, 485 and 316
 after its first three passes) in about 50 minutes, and the flow's final
 report read setup +1.4 ps at SS and hold +7.7 ps.
+
+Whole sign-off of round eco3: SIGNOFF PASS
+------------------------------------------
+
+``make signoff NUM_CORES=8`` in the clone at 56e2445 (both levels' rounds
+built, so the chain ran ``signoff run signoff/epd_top.toml -D variant=eco3
+-D engine_variant=eco --record``), 40 minutes, drc 2,328 s: **SIGNOFF PASS
+epd_top: 29 checks passed**; not applicable: frozen, antenna, rebuilt,
+faults, record (written). With the engine round eco's PASS, both levels are
+signed off from the clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup slack, func
+     - +1.4 ps
+     - +232.1 ps
+     - +275.0 ps
+   * - hold slack, func and shift
+     - +16.1 ps
+     - +12.9 ps
+     - +9.2 ps
+
+Other figures of the run: register clock-pin slew 49.1 ps at TT (limit 60);
+mean clock arrival of the top's own registers 533.0 ps at SS, skew
+69.1 ps; IR drop VSS 1.385% and VDD 1.343% at ``u_engine3`` (limit 2.0%);
+161.9 mW on the workload test at TT (macros 147.0 mW); drc 0 markers on the
+deck's windows; mutants 27 of 30 (90%), control 19 of 20; 49,366
+synthesized cells, 56,162 placed, cell area 8,282.7 um2, die 212,900.7
+um2, wire 562,837 um, 612,468 vias, 40,246 timed endpoints.
+
+Before the chain's own checks ran, ``make flat-timing-func-FF`` and
+``-shift-FF`` on this run's files passed: hold +1.8 ps, setup +283.8 ps
+(func). The 11 ps hold margin took the two paths out of the engines from
+-0.4 ps to above zero in flat timing.
+
+Own checks and views of the signed-off run
+------------------------------------------
+
+After the top's PASS the chain went on to ``make own-checks`` and ``make
+views`` (``FLOW_VARIANT=eco3 ENGINE_VARIANT=eco``). Beside it, the same
+targets were run on the same sign-off files, with their output outside the
+build folder, to have the figures sooner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``xcheck``
+     - XCHECK PASS at both levels (chain)
+   * - ``scan-shift-epd_engine``
+     - SCAN SHIFT PASS, 4 chains, 5,772 flops (chain)
+   * - ``scan-shift-epd_top``
+     - TOP_SCAN
+   * - ``flat-timing`` (func and shift, SS and FF)
+     - PASS: SS setup +1.4 ps, hold +16.1 ps; FF hold +1.8 ps, setup
+       +283.8 ps (func); shift mode hold +16.1 ps at SS and +1.8 ps at FF
+   * - ``clock-tree-SS``, ``-FF``
+     - PASS: insertion 579.4 ps and skew 75.0 ps at SS; 402.7 ps and 74.2 ps
+       at FF; 31,915 registers
+   * - ``cells-report`` (``runs/cell_list_report.txt``)
+     - PASS on 16 netlists of both levels (synthesized, placed,
+       routed, each ECO round, sign-off's export): 0 unapproved instances,
+       SLVT 3.5% in the routed engine and 0.4% in the routed top
+   * - ``views``
+     - VIEWS PASS: 23 files; the manifest names commit 56e2445 and both
+       levels' sign-off verdicts PASS
+
+The engine's views as integration reads them: an OpenSTA session of the
+top's netlist, SPEF and functional SDC and the engine's Liberty models, all
+from ``build/views``, with the kit's cell and SRAM Liberty, read setup
++1.4 ps at SS and hold +9.2 ps at FF, the figures of the top's sign-off.

@@ -1,0 +1,129 @@
+Release notes
+=============
+
+Version 1.0
+-----------
+
+Released 2026-12-25 as the git tag ``v1.0``. The tagged commit holds the
+records and documents of the release run. Its build inputs are those that
+the release run was built from: the RTL as of 93d7646, the constraints as
+of 2e0a10a and the flow as of 56e2445. The commits between 56e2445 and the
+tag change run records, documents and ``signoff/pending`` (emptied) only.
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8`` in a clone with an empty build folder, resumed
+across working sessions by its stamps (run records, seventh and eighth
+passes). The engine was routed (run ``main``) and repaired by one ECO round
+(``eco``); the top, built on that engine, was routed and repaired by three
+ECO rounds (``eco``, ``eco2``, ``eco3``), each on sign-off's parasitics of
+the round before.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - verdict
+   * - ``epd_engine``
+     - engine round eco, ``signoff run`` with ``--record``, then with
+       ``--release``
+     - SIGNOFF PASS, 29 checks, both runs
+   * - ``epd_top``
+     - top round eco3 on engine round eco, ``signoff run`` with
+       ``--record``, then with ``--release``
+     - RELEASE_VERDICT
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - engine (round eco)
+     - top (round eco3)
+   * - setup slack at SS, 1.1111 ns
+     - 0
+     - +14.0 ps
+     - +1.4 ps
+   * - hold slack, worst corner
+     - 0
+     - +14.3 ps (FF)
+     - +9.2 ps (FF)
+   * - register clock-pin slew at TT
+     - 60 ps
+     - 24.1 ps
+     - 49.1 ps
+   * - static IR drop, worst rail
+     - 0.5% engine, 2.0% top
+     - 0.179%
+     - 1.385% (VSS)
+   * - power on the workload test at TT
+     -
+     - 33.3 mW
+     - 161.9 mW (engines and SRAMs 147.0 mW)
+   * - die
+     - frozen outlines
+     - 129.6 x 192.24 um
+     - 794.88 x 267.84 um
+   * - synthesized cells
+     -
+     - 53,474
+     - 49,366 (plus 4 engines)
+   * - drc, lvs
+     - clean
+     - pass
+     - pass
+
+Project checks
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on the release run
+   * - X check (``make xcheck``)
+     - pass at both levels
+   * - scan shift (``make scan-shift``)
+     - engine: 4 chains, 5,772 flops; top: 20 chains, 32,568 flops with the
+       engines' netlists: TOP_SCAN_SHORT
+   * - flat timing of both levels (``make flat-timing``)
+     - pass: SS setup +1.4 ps, hold +16.1 ps; FF hold +1.8 ps
+   * - ``clk_core`` over both levels (``make clock-tree``)
+     - pass: insertion 579.4 ps at SS, 402.7 ps at FF (goal 595 ps); skew
+       75.0 ps at SS, 74.2 ps at FF (goal 100 ps)
+   * - cell list (``make cells-report``)
+     - pass on 16 netlists: 0 unapproved instances; SLVT 3.5% (engine) and
+       0.4% (top) against 28%
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` collected 23 files for both levels (GDS, LEF abstract,
+Liberty at SS, TT and FF, final netlist, SPEF per corner, SDC per mode, the
+engine's clock latency) with a manifest of their checksums, the flow runs
+and the commit. The top timed with the engine's views as integration would
+read them gives setup +1.4 ps at SS and hold +9.2 ps at FF, the figures of
+its sign-off. The views and the run's records are listed in the run
+records (eighth pass) and described in the integration notes (section
+Views).
+
+Open items
+~~~~~~~~~~
+
+- The engines' FF views time hold on the engines' output words about 9 ps
+  (10.3 ps at most) better than flat timing of both levels; the cause inside
+  the views is not found. The top's last ECO round repaired hold with 11 ps
+  of margin to cover it.
+- The top bench leaves one FIFO mutant alive and the engine bench six, all
+  within the bar; one engine mutant (the slot bit of the covariance SRAM
+  address) cannot be seen at the ports.
+- Known limits of the block are those of the integration notes (section
+  Known limits): distributed EPDCCH only, at most eight PRB pairs.
