@@ -204,9 +204,13 @@ CHECK_STAGE ?= 3_place
 check-floorplan-%: $(CELL_LIST)
 	@if [ -f $(call results,$*)/eco_from ]; then $(call orfs,$*) vars; \
 	else $(call orfs,$*) $(call results,$*)/$(CHECK_STAGE).odb vars; fi
+	# An ECO variant holds no floorplan database: the check takes that of the routed run its rounds began from.
+	variant=$(FLOW_VARIANT); while [ -f build/$*/results/asap7/$*/$$variant/eco_from ]; do \
+		variant=$$(cat build/$*/results/asap7/$*/$$variant/eco_from); done; \
 	openroad -python -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.py \
 		--level $* \
 		--odb $(call results,$*)/$(CHECK_STAGE).odb \
+		--floorplan build/$*/results/asap7/$*/$$variant/2_floorplan.odb \
 		--settings build/$*/objects/asap7/$*/$(FLOW_VARIANT)/vars.sh
 
 .PHONY: check-floorplan

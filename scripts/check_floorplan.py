@@ -550,6 +550,8 @@ def main():
     parser.add_argument("--odb", required=True, help="placed database (3_place.odb)")
     parser.add_argument("--settings", required=True, help="vars.sh written by ORFS 'make vars'")
     parser.add_argument("--limits", help="locked limits (default signoff/LEVEL.limits.toml)")
+    parser.add_argument("--floorplan", help="floorplan database (default 2_floorplan.odb beside --odb); an ECO "
+                        "variant holds none, so its routed run's")
     args = parser.parse_args()
 
     check = Checker()
@@ -561,7 +563,7 @@ def main():
         except (OSError, tomllib.TOMLDecodeError) as error:
             raise Unreadable(f"limits {limits_path}: {error}")
         _, block = read_block(args.odb)
-        _, floorplan_block = read_block(Path(args.odb).with_name("2_floorplan.odb"))
+        _, floorplan_block = read_block(args.floorplan or Path(args.odb).with_name("2_floorplan.odb"))
         if block.getName() != args.level:
             raise Unreadable(f"{args.odb} holds {block.getName()}, not {args.level}")
         placed = [inst for inst in block.getInsts() if not is_macro(inst) and not is_physical(inst.getMaster())]
