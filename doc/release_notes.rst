@@ -4,11 +4,14 @@ Release notes
 Version 1.0
 -----------
 
-Released 2026-12-25 as the git tag ``v1.0``. The tagged commit holds the
-records and documents of the release run. Its build inputs are those that
+Prepared 2026-12-25; **not yet tagged**. The top's ``--release`` run had
+not ended when this commit was made (see Sign-off below), so the tag
+``v1.0`` is not set. The commit holds the records and documents of the
+release run. Its build inputs are those that
 the release run was built from: the RTL as of 93d7646, the constraints as
-of 2e0a10a and the flow as of 56e2445. The commits between 56e2445 and the
-tag change run records, documents and ``signoff/pending`` (emptied) only.
+of 2e0a10a and the flow as of 56e2445. The commits after 56e2445
+change run records, documents, ``signoff/pending`` (emptied) and the
+floorplan check's handling of ECO variants only.
 
 How it was built
 ~~~~~~~~~~~~~~~~
@@ -36,7 +39,9 @@ Sign-off
    * - ``epd_top``
      - top round eco3 on engine round eco, ``signoff run`` with
        ``--record``, then with ``--release``
-     - RELEASE_VERDICT
+     - ``--record`` run: SIGNOFF PASS, 29 checks. ``--release`` run: not
+       ended at this commit; 26 checks had passed and none failed, drc was
+       on 266 of its 432 windows
 
 Figures
 ~~~~~~~
@@ -93,7 +98,7 @@ Project checks
      - pass at both levels
    * - scan shift (``make scan-shift``)
      - engine: 4 chains, 5,772 flops; top: 20 chains, 32,568 flops with the
-       engines' netlists: TOP_SCAN_SHORT
+       engines' netlists: every chain passes
    * - flat timing of both levels (``make flat-timing``)
      - pass: SS setup +1.4 ps, hold +16.1 ps; FF hold +1.8 ps
    * - ``clk_core`` over both levels (``make clock-tree``)
@@ -102,6 +107,9 @@ Project checks
    * - cell list (``make cells-report``)
      - pass on 16 netlists: 0 unapproved instances; SLVT 3.5% (engine) and
        0.4% (top) against 28%
+   * - floorplan and scan plan (``make check-floorplan-LEVEL``, final
+       databases)
+     - engine: 18,372 items, 0 missed; top: 29,799 items, 0 missed
 
 Hand-off views
 ~~~~~~~~~~~~~~

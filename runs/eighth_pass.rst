@@ -313,8 +313,15 @@ Own checks and views of the signed-off run
 ------------------------------------------
 
 After the top's PASS the chain went on to ``make own-checks`` and ``make
-views`` (``FLOW_VARIANT=eco3 ENGINE_VARIANT=eco``). Beside it, the same
-targets were run on the same sign-off files, with their output outside the
+views`` (``FLOW_VARIANT=eco3 ENGINE_VARIANT=eco``). Its own checks passed X
+check, scan shift, flat timing, clock tree and the cell-list report, and
+then stopped at ``check-floorplan-epd_engine``: an ECO variant holds no
+``2_floorplan.odb``, which the check compares the outline with. The check
+now takes the floorplan database of the routed run that the ECO rounds
+began from (26ba5c2), and was run alone on both levels' final databases.
+``make views`` did not run in the chain; it was run alone, beside the
+chain, on the same databases. Beside the chain, the flat timing, the clock
+tree and the cell-list report were also run with their output outside the
 build folder, to have the figures sooner:
 
 .. list-table::
@@ -327,7 +334,7 @@ build folder, to have the figures sooner:
    * - ``scan-shift-epd_engine``
      - SCAN SHIFT PASS, 4 chains, 5,772 flops (chain)
    * - ``scan-shift-epd_top``
-     - TOP_SCAN
+     - SCAN SHIFT PASS, 20 chains, 32,568 flops, with the engine's netlist (chain)
    * - ``flat-timing`` (func and shift, SS and FF)
      - PASS: SS setup +1.4 ps, hold +16.1 ps; FF hold +1.8 ps, setup
        +283.8 ps (func); shift mode hold +16.1 ps at SS and +1.8 ps at FF
@@ -338,6 +345,10 @@ build folder, to have the figures sooner:
      - PASS on 16 netlists of both levels (synthesized, placed,
        routed, each ECO round, sign-off's export): 0 unapproved instances,
        SLVT 3.5% in the routed engine and 0.4% in the routed top
+   * - ``check-floorplan-epd_engine`` (``CHECK_STAGE=6_final``, round eco)
+     - 18,372 items passed, 0 missed
+   * - ``check-floorplan-epd_top`` (``CHECK_STAGE=6_final``, round eco3)
+     - 29,799 items passed, 0 missed
    * - ``views``
      - VIEWS PASS: 23 files; the manifest names commit 56e2445 and both
        levels' sign-off verdicts PASS
@@ -346,3 +357,14 @@ The engine's views as integration reads them: an OpenSTA session of the
 top's netlist, SPEF and functional SDC and the engine's Liberty models, all
 from ``build/views``, with the kit's cell and SRAM Liberty, read setup
 +1.4 ps at SS and hold +9.2 ps at FF, the figures of the top's sign-off.
+
+Release runs
+------------
+
+- Engine: ``signoff run signoff/epd_engine.toml -D variant=eco --release
+  -j 4`` (above): SIGNOFF PASS, 29 checks.
+- Top: ``signoff run signoff/epd_top.toml -D variant=eco3 -D
+  engine_variant=eco --release -j 4 --out build/signoff/epd_top-release``,
+  in a folder of its own so that the own checks and views could read the
+  whole run's files meanwhile: not ended at landing; 26 checks had passed
+  and none failed, with drc on 266 of its 432 windows.

@@ -15,8 +15,9 @@ with four copies of a hardened engine (`epd_engine`) and 19 SRAMs.
 signoff` in an empty build folder (runs/eighth_pass.rst) rebuilt the
 engine (routed, one ECO round) and the top (routed, three ECO rounds), and
 `signoff run` gave SIGNOFF PASS at both: the engine with 29 checks (also
-under `--release`), the top with 29 checks. The project's own checks and the
-hand-off views of that run are listed below as they stand.
+under `--release`), the top with 29 checks. The project's own checks pass on that
+run and its hand-off views are collected; the top's `--release` run had
+not ended, so v1.0 is not tagged.
 
 ![Routed top: four engines in a row, the east end and its three SRAMs](runs/epd_top_route.png)
 
@@ -73,9 +74,16 @@ Closed in this pass (`runs/eighth_pass.rst`):
 - Flat hold at FF out of the engines: the engine views time those paths
   about 9 ps better than flat timing; the top's third round repaired hold
   with 11 ps of margin, and flat timing at FF passes (+1.8 ps).
+- Own checks of the signed-off run pass at SS and FF (X check, scan shift,
+  flat timing, clock tree, cell list, floorplan check); hand-off views
+  collected (23 files, manifest PASS), and the top timed with the engine's
+  views equals its sign-off (+1.4 ps setup, +9.2 ps hold).
 
 Open:
 
+- Release 1.0 is prepared (doc/release_notes.rst) but not tagged: the top's
+  `signoff run --release` had passed 26 checks with none failed and was in
+  its drc when this pass ended.
 - The cause of the 9 ps gap between the engine's FF views and flat timing
   on the engine's output words is not found; the top's hold margin covers
   it, and the integration notes tell the modem to allow for it.
