@@ -9,7 +9,7 @@ the modem in the ``clk_core`` domain (900 MHz). The macro routes its signals
 on M1 to M7 and its power mesh on M8 and M9, whose straps are its supply
 pins.
 
-Both levels passed sign-off from a clean checkout (release 1.0, not yet tagged): the
+Both levels passed sign-off from a clean checkout (release 1.0): the
 engine as its ECO round eco, the top as its ECO round eco3. Every figure
 below names the run that made it.
 

@@ -4,10 +4,8 @@ Release notes
 Version 1.0
 -----------
 
-Prepared 2026-12-25; **not yet tagged**. The top's ``--release`` run had
-not ended when this commit was made (see Sign-off below), so the tag
-``v1.0`` is not set. The commit holds the records and documents of the
-release run. Its build inputs are those that
+Released 2026-12-25 as the git tag ``v1.0``. The tagged commit holds the
+records and documents of the release run. Its build inputs are those that
 the release run was built from: the RTL as of 93d7646, the constraints as
 of 2e0a10a and the flow as of 56e2445. The commits after 56e2445
 change run records, documents, ``signoff/pending`` (emptied) and the
@@ -39,9 +37,8 @@ Sign-off
    * - ``epd_top``
      - top round eco3 on engine round eco, ``signoff run`` with
        ``--record``, then with ``--release``
-     - ``--record`` run: SIGNOFF PASS, 29 checks. ``--release`` run: not
-       ended at this commit; 26 checks had passed and none failed, drc was
-       on 266 of its 432 windows
+     - ``--record`` run: SIGNOFF PASS, 29 checks. ``--release`` run:
+       SIGNOFF PASS, 30 checks (record 16 of 16)
 
 Figures
 ~~~~~~~

@@ -366,5 +366,6 @@ Release runs
 - Top: ``signoff run signoff/epd_top.toml -D variant=eco3 -D
   engine_variant=eco --release -j 4 --out build/signoff/epd_top-release``,
   in a folder of its own so that the own checks and views could read the
-  whole run's files meanwhile: not ended at landing; 26 checks had passed
-  and none failed, with drc on 266 of its 432 windows.
+  whole run's files meanwhile: SIGNOFF PASS, 30 checks passed (record 16
+  of 16); not applicable: frozen, antenna, rebuilt, faults. 100 minutes at
+  4 cores, drc 5,985 s. Release 1.0 is tagged on the commit that records it.

@@ -15,9 +15,10 @@ with four copies of a hardened engine (`epd_engine`) and 19 SRAMs.
 signoff` in an empty build folder (runs/eighth_pass.rst) rebuilt the
 engine (routed, one ECO round) and the top (routed, three ECO rounds), and
 `signoff run` gave SIGNOFF PASS at both: the engine with 29 checks (also
-under `--release`), the top with 29 checks. The project's own checks pass on that
-run and its hand-off views are collected; the top's `--release` run had
-not ended, so v1.0 is not tagged.
+under `--release`), the top with 29 checks. Both passed `signoff run --release`
+(engine 29 checks, top 30), the project's own checks pass on that run, its
+hand-off views are collected, and it is release 1.0 (tag `v1.0`,
+doc/release_notes.rst).
 
 ![Routed top: four engines in a row, the east end and its three SRAMs](runs/epd_top_route.png)
 
@@ -36,7 +37,7 @@ The picture is top round eco3.
 | clk_core setup / hold, engine | 0 | +14.0 ps at SS / +14.3 ps at FF | clean chain, engine round eco |
 | engine clock | latest sink 280 ps, spread 40 ps (both levels' budget) | 231.6 to 269.3 ps at SS, mean 250.6 ps | engine run e3's views (the clean engine's netlist and route equal e3's) |
 | engine scan chains | shift through every chain | 4 chains, 5,772 flops, pass | clean chain, engine round eco's sign-off netlist |
-| top, full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | clean chain, top round eco3 (56e2445) |
+| top, full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release`: 30 | clean chain, top round eco3 (56e2445) |
 | clk_core setup, top | 0 at SS | +1.4 ps (round eco2: -33.9 ps on 1 endpoint) | clean chain, top round eco3 |
 | hold, top | 0 at every corner | +9.2 ps at FF, +12.9 ps at TT, +16.1 ps at SS | clean chain, top round eco3 |
 | top slew, capacitance, fanout | 320 ps | met | clean chain, top round eco3 |
@@ -81,9 +82,6 @@ Closed in this pass (`runs/eighth_pass.rst`):
 
 Open:
 
-- Release 1.0 is prepared (doc/release_notes.rst) but not tagged: the top's
-  `signoff run --release` had passed 26 checks with none failed and was in
-  its drc when this pass ended.
 - The cause of the 9 ps gap between the engine's FF views and flat timing
   on the engine's output words is not found; the top's hold margin covers
   it, and the integration notes tell the modem to allow for it.
