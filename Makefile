@@ -119,9 +119,11 @@ restart-floorplan-%: $(CELL_LIST)
 	@$(call orfs,$*) clean_floorplan clean_place
 
 # Engine abstract
-# One session per corner, from an SDC without set_driving_cell: write_timing_model
-# counts the port driver into every arc, and with several corners loaded every
-# view gets the slow clock-to-output.
+# One session per corner (flow/engine_views.tcl), from an SDC without set_driving_cell: write_timing_model
+# counts the port driver into every arc, and with several corners loaded every view gets the slow
+# clock-to-output. The model then takes the corrections of that session (scripts/view_corrections.py):
+# derated check arcs as tables over the data slew, an early clock-to-output arc beside the late one, late
+# arcs timed at each load, and the cells' slew limit on the inputs.
 # ABSTRACT_STAGE is the engine database the views come from: 6_final for the
 # hand-off, 3_place for CI, which places the engine but does not route it.
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
@@ -152,7 +154,11 @@ $(ENGINE_VIEWS) &: $(ENGINE_RESULTS)/$(ABSTRACT_STAGE).odb $(ENGINE_RESULTS)/$(A
 		$(ENGINE_RESULTS)/$(ABSTRACT_STAGE).sdc > $(ENGINE_RESULTS)/$(ABSTRACT_STAGE)_views.sdc
 	! grep -q set_driving_cell $(ENGINE_RESULTS)/$(ABSTRACT_STAGE)_views.sdc
 	@for corner in $(ABSTRACT_CORNERS); do \
-		$(call orfs,epd_engine) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_STAGE)_views; \
+		$(call orfs,epd_engine) run RUN_SCRIPT=$(CURDIR)/flow/engine_views.tcl RUN_LOG_NAME_STEM=engine_views_$$corner \
+			CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_STAGE)_views || exit 1; \
+		python3 scripts/view_corrections.py --model $(ENGINE_RESULTS)/epd_engine_$${corner}_model.lib \
+			--corrections $(ENGINE_RESULTS)/epd_engine_$${corner}_corrections.txt \
+			--out $(ENGINE_RESULTS)/epd_engine_$$corner.lib || exit 1; \
 	done
 	@$(call orfs,epd_engine) run RUN_SCRIPT=$(CURDIR)/flow/engine_latency.tcl RUN_LOG_NAME_STEM=engine_latency \
 		CORNERS=slow ABSTRACT_SOURCE=$(ABSTRACT_STAGE)_views
@@ -256,26 +262,29 @@ ci: $(addprefix ci-signoff-,$(LEVELS)) xcheck cells-selftest cells-report-epd_en
 # parasitics. It takes hours and stays out of CI.
 # Each level is routed as ROUTED_VARIANT and then repaired by its ECO rounds (ECO_ROUNDS_<level>), each
 # from the one before. Ahead of each round its source is timed by sign-off for the extracted parasitics
-# that the round reads (ROUTED_CHECKS, in build/signoff/LEVEL-SOURCE); that verdict is partial and does
-# not stop the chain. The last round's whole run is the level's verdict.
+# that the round reads (ROUTED_CHECKS, in build/signoff/LEVEL-SOURCE). A source that passes those checks
+# is not repaired again: the round's results folder is then a link to it. Otherwise that verdict is partial
+# and does not stop the chain. The last round's whole run is the level's verdict.
 # The top is built on the engine's last round.
 # The chain outlasts a session, so it resumes: a stamp under build/stamps holds
 # the checksum of the database that a sign-off read (for the last round, one
 # that passed), and a step is skipped only while that database is unchanged.
 ROUTED_VARIANT ?= main
 ECO_VARIANT ?= eco
-# The top's first round (15 ps setup and 10 ps hold margin, every net rerouted) left one setup endpoint
-# 13.5 ps short and two slew pins at SS in the clean checkout's run, with the flow's final timing equal
-# to sign-off's; its second round repairs those with 5 ps of setup margin, and 6 ps of hold margin for
-# the paths out of the engines that flat timing reads 5.1 ps worse than the views, and reroutes only
-# what changed. That round's reroute slowed the input edge of one cell on the same path (setup -33.9 ps,
-# one endpoint), and flat timing still read hold -0.4 ps at FF on two paths out of the engines, which the
-# views time 9.1 ps (median of 280 capture registers) to 10.3 ps better than flat. The third round
-# repairs setup with 10 ps of margin and hold with 11 ps (299 endpoints under it at FF on the views).
-ECO_ROUNDS_epd_engine ?= $(ECO_VARIANT)
+# Margins of the rounds (ps, over the source's sign-off parasitics):
+# - Hold 6 ps in the top's incremental rounds: the views' stated accuracy (2 ps, make views) and what the
+#   reroute after the repair took from the repaired paths in release 1.0's third round (11 ps of margin,
+#   7.7 ps in the flow's final report).
+# - Setup 10 ps in the incremental rounds: that round kept 1.4 ps of its 10; with 5 ps, the second round's
+#   reroute slowed one repaired path by 39 ps.
+# - The top's first round reroutes every net (its incremental reroute stops on DRT-1231) with 15 and 10 ps
+#   (flow/epd_top/config.mk); in release 1.0 it left one endpoint 13.5 ps short, for the next round.
+# - The engine's rounds keep its flow's margins (10 ps setup, 15 ps hold, flow/common.mk), which also cover
+#   the 4 to 6 ps by which hold inside a block reads worse in flat timing than alone.
+ECO_ROUNDS_epd_engine ?= $(ECO_VARIANT) $(ECO_VARIANT)2
 ECO_ROUNDS_epd_top ?= $(ECO_VARIANT) $(ECO_VARIANT)2 $(ECO_VARIANT)3
-ECO_ARGS_epd_top_$(ECO_VARIANT)2 ?= ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_REROUTE_ALL_epd_top=0
-ECO_ARGS_epd_top_$(ECO_VARIANT)3 ?= ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=11 ECO_REROUTE_ALL_epd_top=0
+ECO_ARGS_epd_top_$(ECO_VARIANT)2 ?= ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 ECO_REROUTE_ALL_epd_top=0
+ECO_ARGS_epd_top_$(ECO_VARIANT)3 ?= ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 ECO_REROUTE_ALL_epd_top=0
 final_variant = $(lastword $(ECO_ROUNDS_$(1)))
 signoff_vars_epd_engine = -D variant=$(1)
 signoff_vars_epd_top = -D variant=$(1) -D engine_variant=$(call final_variant,epd_engine)
@@ -285,19 +294,28 @@ ROUTED_CHECKS ?= parasitics,slack,clocks,electrical
 # run's records ('record' compares later runs with them). SIGNOFF_RECORD= leaves the file alone.
 SIGNOFF_RECORD ?= --record
 stamp_current = { test -f $(1) -a -f $(2) && test "$$(md5sum < $(2))" = "$$(cat $(1))"; }
+# $(call checks_passed,REPORT): true when every check that a sign-off report ran passed
+checks_passed = python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+	statuses = [check["status"] for check in checks.values()]; \
+	sys.exit(0 if "pass" in statuses and set(statuses) <= {"pass", "n/a"} else 1)' $(1)
 # $(call eco_round,LEVEL,ROUND): shell lines that build ROUND from the variant named by $$prev unless
-# ROUND stands (its eco_from), and then set prev to ROUND
-eco_round = if [ ! -f build/$(1)/results/asap7/$(1)/$(2)/eco_from ]; then \
+# ROUND stands (its eco_from, or a link to a source that passed), and then set prev to ROUND
+round_dir = build/$(1)/results/asap7/$(1)/$(2)
+eco_round = if [ ! -L $(call round_dir,$(1),$(2)) ] && [ ! -f $(call round_dir,$(1),$(2))/eco_from ]; then \
 		if [ $$prev = $(ROUTED_VARIANT) ]; then \
 			$(MAKE) --no-print-directory finish-$(1) FLOW_VARIANT=$(ROUTED_VARIANT) \
 				ENGINE_VARIANT=$(call final_variant,epd_engine); fi; \
-		source=build/$(1)/results/asap7/$(1)/$$prev/6_final.odb; \
-		if ! $(call stamp_current,$(STAMPS)/$(1).$$prev.done,$$source); then \
+		source=$(call round_dir,$(1),$$prev)/6_final.odb; \
+		if [ ! -L $(call round_dir,$(1),$$prev) ] && ! $(call stamp_current,$(STAMPS)/$(1).$$prev.done,$$source); then \
 			signoff run signoff/$(1).toml $(call signoff_vars_$(1),$$prev) \
 				--only $(ROUTED_CHECKS) --out build/signoff/$(1)-$$prev || true; \
 			md5sum < $$source > $(STAMPS)/$(1).$$prev.done; fi; \
-		$(MAKE) --no-print-directory eco-$(1) FLOW_VARIANT=$(2) ENGINE_VARIANT=$(call final_variant,epd_engine) \
-			ECO_FROM=$$prev ECO_SIGNOFF=build/signoff/$(1)-$$prev $(ECO_ARGS_$(1)_$(2)); \
+		if [ -L $(call round_dir,$(1),$$prev) ] || $(call checks_passed,build/signoff/$(1)-$$prev/report.json); then \
+			echo "$(1): $$prev passes $(ROUTED_CHECKS), so round $(2) is $$prev"; \
+			rm -rf $(call round_dir,$(1),$(2)); ln -s $$prev $(call round_dir,$(1),$(2)); \
+		else \
+			$(MAKE) --no-print-directory eco-$(1) FLOW_VARIANT=$(2) ENGINE_VARIANT=$(call final_variant,epd_engine) \
+				ECO_FROM=$$prev ECO_SIGNOFF=build/signoff/$(1)-$$prev $(ECO_ARGS_$(1)_$(2)); fi; \
 	fi; \
 	prev=$(2);
 
@@ -323,8 +341,9 @@ signoff: signoff-epd_engine signoff-epd_top
 
 # Hand-off views
 # GDS, netlist, SPEF and SDC of each level as signed off, the engine's LEF and
-# Liberty, written as above, and the top's, written the same way. The manifest
-# goes last and fails on a missing view or on signoff runs of other variants.
+# Liberty, written as above, and the top's, written by generate_abstract. The manifest
+# fails on a missing view or on signoff runs of other variants, and the engine views are
+# then compared with flat timing on every engine port path of the top (views-vs-flat).
 VIEWS_DIR = build/views
 
 views: abstract-epd_engine
@@ -351,3 +370,4 @@ views: abstract-epd_engine
 		$(VIEWS_DIR)/epd_top/
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --flow-variant $(FLOW_VARIANT) \
 		--engine-variant $(ENGINE_VARIANT) --signoff build/signoff
+	$(MAKE) --no-print-directory views-vs-flat ENGINE_VARIANT=$(ENGINE_VARIANT)

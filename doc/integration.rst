@@ -302,6 +302,29 @@ a session of its own corner, from an SDC without the port driving cell. Its
 SRAM paths rest on the typical-only SRAM Liberty, with the 10% SRAM derate of
 the constraints, so the SS and FF models are estimates on those paths.
 
+The engine's models are corrected in that session for what the tool's model
+leaves out (run records, ninth pass), so that a top timed on them reads no
+port path more than 2 ps better than flat timing of both levels:
+
+- Setup and hold arcs are tables over the data pin's transition (5 to
+  320 ps), and they include the constraints' 5% derates on the engine's own
+  clock and data paths. The top's derates reach only the clock-to-output
+  arcs, as for any cell.
+- Each output has a late clock-to-output arc, timed at each load, and an
+  early one (``min_delay_flag``, ``sdf_cond : "early"``) for hold. Both are
+  without derates, which the top applies.
+- Each input carries the cells' slew limit of 320 ps and a capacitance range
+  whose low end is the engine's pin loads alone.
+
+``make views`` ends with that comparison (``make views-vs-flat``), for setup
+at SS and hold at FF over every engine port path of the top, and fails on a
+view more than 2 ps better than flat. The top's own models are still the
+tool's model alone: their clock-to-output arcs carry the late arrival only
+and their check arcs no derate, so they read hold on the block's outputs
+and both checks on its inputs better than the block's own timing. A modem
+should time the block from its netlist and parasitics until they are
+corrected the same way.
+
 Known limits
 ------------
 
@@ -316,8 +339,3 @@ Known limits
   elements are available is applied by the host.
 - The sets must not cover the PBCH and synchronization signals of subframes
   0 and 5, which the block does not exclude.
-- The engines' FF timing views time hold on the engines' output words
-  about 9 ps (10.3 ps at most) better than flat timing of both levels (run
-  records, eighth pass); the top's own repair allowed 11 ps for it, and flat
-  timing at FF passes with +1.8 ps. A modem that times the block from the
-  views alone should allow the same.

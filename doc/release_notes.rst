@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Version 1.0.1
+-------------
+
+Prepared, not released. It replaces version 1.0, which stays tagged as
+``v1.0``.
+
+What changes
+~~~~~~~~~~~~
+
+- Engine timing views (run records, ninth pass). Release 1.0's views read
+  the engine's port paths up to 10 ps (hold at FF) and 86 ps (setup at SS)
+  better than flat timing of both levels: the tool's model keeps only the
+  late clock-to-output arrival, its check arcs carry no derate, and it times
+  each input from an ideal edge. The views are now corrected for all three,
+  carry the cells' slew limit on their inputs, and ``make views`` fails when
+  a view reads any engine port path of the top more than 2 ps better than
+  flat timing.
+- Flat timing also checks slew and capacitance limits across the engines'
+  edges. On release 1.0 it fails at SS on six pins inside ``u_engine3``
+  (up to 371 ps against 320 ps), which the views had hidden.
+- ECO rounds: a round whose source passes sign-off's timing and electrical
+  checks is not built again (its folder links to the source), the engine
+  has a second round, and the margins of the top's incremental rounds are
+  10 ps for setup and 6 ps for hold (the reasons are in the Makefile).
+- Benches: see the run records (verification) for the mutants and the
+  capture model.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+One ``make signoff NUM_CORES=8`` in a fresh clone of the release commit with
+an empty build folder, end to end. Its figures will be entered here.
+
+Open
+~~~~
+
+- The chain has not finished.
+- Hold into ``u_engine1/rst_core_n`` read 3.1 ps better on the corrected
+  views than flat timing on release 1.0's databases (bound 2 ps).
+- The top's own hand-off views are still the tool's model alone.
+
 Version 1.0
 -----------
 

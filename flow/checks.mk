@@ -53,3 +53,18 @@ clock-tree-%:
 		> $(CHECKS_DIR)/clock_tree/$*.log 2>&1 \
 		|| { grep -E '^(CLOCK|clock_tree|FLAT|flat_timing|Error)' $(CHECKS_DIR)/clock_tree/$*.log; exit 1; }
 	grep -E '^(CLOCK|clock_tree)' $(CHECKS_DIR)/clock_tree/$*.log
+
+# Engine views against flat timing, on every engine port path of the top
+VIEWS_VS_FLAT_DIR = $(CHECKS_DIR)/views_vs_flat
+.PHONY: views-vs-flat
+views-vs-flat:
+	mkdir -p $(VIEWS_VS_FLAT_DIR)
+	rm -f $(VIEWS_VS_FLAT_DIR)/*.txt
+	for side in views flat; do for corner in SS FF; do \
+		SIDE=$$side CORNER=$$corner OUT=$(VIEWS_VS_FLAT_DIR)/$${side}_$$corner.txt ENGINE_VIEWS_DIR=$(ENGINE_RESULTS) \
+		FLAT_TOP_DIR=$(TOP_SIGNOFF) FLAT_ENGINE_DIR=$(ENGINE_SIGNOFF) \
+		sta -no_splash -exit -threads $(CHECK_THREADS) scripts/views_vs_flat.tcl \
+			> $(VIEWS_VS_FLAT_DIR)/$${side}_$$corner.log 2>&1 & \
+	done; done; wait
+	python3 scripts/views_vs_flat.py --dir $(VIEWS_VS_FLAT_DIR) | tee $(VIEWS_VS_FLAT_DIR)/report.txt; \
+		exit $${PIPESTATUS[0]}

@@ -600,3 +600,6 @@ The records:
 - ``eighth_pass.rst``: the clean checkout's top ECO rounds (every net
   rerouted, then incremental), its first whole sign-off since t4, the
   engine's release run, and the views against flat timing at FF.
+- ``ninth_pass.rst``: why the engine views read the engine's port paths
+  better than flat timing, their correction, and the views-against-flat
+  step of ``make views``.

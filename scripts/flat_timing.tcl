@@ -112,7 +112,14 @@ set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 puts [format "FLAT %-5s %s  setup WNS %8.1f ps TNS %10.1f ps  hold WNS %8.1f ps TNS %10.1f ps" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-if { $setup_wns < 0 || $hold_wns < 0 } {
+
+# Slew and capacitance limits across the engines' edges
+# Sign-off times the top on the engines' views, so a pin inside an engine driven from the top is seen here only.
+report_check_types -max_slew -max_capacitance -violators
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+puts "FLAT $mode $corner  max slew violations $slew_violations  max capacitance violations $capacitance_violations"
+if { $setup_wns < 0 || $hold_wns < 0 || $slew_violations > 0 || $capacitance_violations > 0 } {
   puts "FLAT TIMING FAIL $mode $corner"
   exit 1
 }

@@ -20,6 +20,13 @@ under `--release`), the top with 29 checks. Both passed `signoff run --release`
 hand-off views are collected, and it is release 1.0 (tag `v1.0`,
 doc/release_notes.rst).
 
+**Release 1.0.1 is being built.** Its engine views are corrected against
+flat timing (runs/ninth_pass.rst) and `make views` now compares them with
+flat timing on every engine port path of the top; the top's sign-off reads
+these views, so both levels are rebuilt by one `make signoff` run at the
+release commit, whose figures will replace those of release 1.0 below.
+Until then the figures below are release 1.0's.
+
 ![Routed top: four engines in a row, the east end and its three SRAMs](runs/epd_top_route.png)
 
 ## Targets and results
@@ -82,12 +89,17 @@ Closed in this pass (`runs/eighth_pass.rst`):
 
 Open:
 
-- The cause of the 9 ps gap between the engine's FF views and flat timing
-  on the engine's output words is not found; the top's hold margin covers
-  it, and the integration notes tell the modem to allow for it.
-- The top bench leaves one FIFO mutant alive and the engine bench six, all
-  within the bar; one engine mutant (the slot bit of the covariance SRAM
-  address) cannot be seen at the ports (runs/verification.rst).
+- Release 1.0.1's chain (`make signoff NUM_CORES=8`, fresh clone, empty
+  build folder) has not finished; the table above is release 1.0's.
+- Release 1.0's engine views read the engine's port paths up to 10 ps
+  (hold at FF) and 86 ps (setup at SS) better than flat timing, and flat
+  timing of release 1.0 with the new slew check fails at SS on six pins
+  inside `u_engine3` (up to 371 ps against 320) that the views hid
+  (runs/ninth_pass.rst). The corrected views are within 2 ps on 951 of 952
+  port paths of release 1.0's top; hold into `u_engine1/rst_core_n` reads
+  3.1 ps better than flat (143.5 ps of slack), cause not found.
+- The top's own hand-off views are still the tool's model without these
+  corrections (doc/integration.rst).
 
 ## Layout of the repository
 
