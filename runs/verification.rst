@@ -99,3 +99,116 @@ already has twelve runs and is at 33 to 36 s of its 40 s. The bench's model
 of the capture also ignores a beat on the first ``clk_fe`` edge after
 ``rst_fe_n`` falls, which the RTL takes; no current run puts a packet
 boundary there.
+
+Release 1.0.1 engine survivors
+------------------------------
+
+We went through the six survivors of the engine's default draw again. The
+RTL, the bench and the cases are unchanged, and so are the figures of
+``signoff run signoff/epd_engine.toml --only
+lock,design,bench,coverage,mutants`` on 6a66c89:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - runs passing
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - engine
+     - 12 of 12
+     - 100%
+     - 100%
+     - 26 of 30
+     - 18 of 20
+
+None of the six can show at a port of the engine, so none gets a test. Two
+of them show only at macro pins, which the bench may not observe. The
+arguments start from zeros, as the mutants check does, and hold for any
+input sequence, including aborts and resets in any cycle and slots faster
+than the budget.
+
+- 2, ``row2_im[2]`` of lane 0 inverted at the flop's output. Yosys keeps
+  the hold of ``row2_im`` as a loop through the flop, so the faulty bit also
+  flips in every cycle that holds. The lane loads ``row2_im`` at a valid
+  step 1 and reads it only into ``minuend_im`` at ``stage1_step`` 4, and
+  that minuend reaches a register only through ``v_im`` at a valid step 4
+  of the same item. Inside a group the step advances once a cycle, and a
+  flush sets it to 0, so a valid step 4 always has its step 1 load three
+  cycles earlier and the read two cycles after the load. The bit is
+  inverted at the load and again by the one hold, and the read sees the
+  true value.
+- 8, ``ce`` of tone SRAM 1 stuck at 1. Writes keep their ``we`` and already
+  had ``ce`` high, so the memory holds the same words. The extra reads only
+  change ``rd_out``, and ``tone_fetch`` takes it only in the cycle after a
+  processing read of slot 1, which had ``ce`` high anyway. ``slot`` changes
+  only when the sequencer takes a slot in IDLE, when no unit reads tones.
+- 14, bit 2 of the covariance SRAM's address (``slot``) stuck at 0. The L
+  word is no longer written (Engine arithmetic, Factor registers), so this
+  is the R word's address. ``epd_engine_chol`` writes the R word while
+  ``writing`` is high and reads it in the next cycle at the same address,
+  and it never reads without that write in the cycle before. The read
+  therefore returns the word just written at any address, and slots
+  sharing a word changes nothing.
+- 22, the low clamp of ``v_re`` at step 7 of lane 0 (v3) gives -32766
+  instead of -32768. v3 enters only the product of step 10 with r3, which
+  is real, so only the real part of w3 depends on it, as
+  ``sat16((v3 r3) >> 10)``. We evaluated the root of every pivot from 16
+  to 32767 with the table of ``epd_engine_rsqrt_table`` and the root's
+  formula, and the smallest is 1448 (pivot 32724). The pivot of column 3 is
+  at most R33, below 2^15, and its floor is at most the largest loaded
+  diagonal, so both values of v3 give a product below -46000 after the
+  shift and w3 saturates to -32768 either way. v is rewritten at step 0 of
+  the next item before anything reads it again.
+- 91, ``row3_re`` of lane 1 also loaded with ``stage2_valid`` low at
+  ``stage2_step`` 2 or 5. In lane 1 that step is ``step`` three cycles
+  earlier, and ``step`` is 2 or 5 only while ``run`` is high: it rests at
+  13 after a group and at 0 after a flush, and ``start`` comes only while
+  the lanes are idle. The lanes never lend a multiplier while they launch
+  (the assertion ``lent_while_launching``), so such a load can only fall in
+  the three cycles after a flush. Every item loads ``row3_re`` at its own valid
+  step 2 before the minuend reads it for steps 5 and 7.
+- 92, ``run`` set instead of cleared by a flush. After every flush the
+  lanes run one group of 14 steps with ``active`` low, whose last product
+  lands 17 cycles after the flush. It fetches no tone and starts no other
+  group, and what it touches is rewritten before use. Every item loads the
+  lane registers before it reads them. In channel mode it writes
+  up to two pilot-channel words of the current pair in the channel SRAM,
+  and the pair's channel step rewrites all six before interpolation reads
+  them; in a cycle where the despreader also writes, the despreader's
+  address and data win. In data mode it reads two channel words, which no
+  unit takes from ``chan_fetch`` without its own read first, and sends two
+  sums to ``epd_engine_llr_out``, which move ``position`` to 4 without a
+  push until ``data_start`` clears it, and the packer rewrites every field
+  of a word before it pushes the word. The lanes' counters and positions
+  are cleared by ``start``. The despreader uses no multiplier, and the
+  covariance, the first unit to borrow one, starts only after the
+  despreader's fixed schedule: 31 cycles after a flush at the earliest.
+
+To check the arguments we also put each survivor by hand into a scratch
+copy of the RTL and ran it beside the unchanged engine, comparing every
+output in every cycle. The 46 runs of each covered random tones with loud
+or quiet DMRS, random slot ends, aborts and resets, and every engine case
+replayed with random aborts, resets and ``llr_ready``: 9.6 million cycles
+and 103,638 LLR words each, with no difference. The faults were active:
+21 clamps of v3 for 22, 630 extra loads for 91, and 81,062 launches of
+the after-flush group for 92, with 1,518 channel SRAM writes and 7,778
+sums. An inversion of the same ``row2_im`` bit at its read alone
+differs in 44 of the 46 runs. The scratch copy and its harness are not
+kept in the tree, and no other draw was run, since no test changed.
+
+We list the redundant logic that these survivors show as weaknesses of the
+engine. The RTL stays as it is.
+
+- The R word's round trip through the covariance SRAM serves no output,
+  as noted under Engine arithmetic, Factor registers (14).
+- The valid condition on the lanes' partial sums serves no output (91
+  shows it for ``row3_re`` of lane 1, and the same argument covers rows 2
+  and 3 of both lanes). It only keeps them still between items.
+- The flush's clear of ``run`` serves no output (92). It only keeps the
+  lanes and the channel SRAM quiet after an abort or reset.
+- The value of v3's low clamp is free (22): anything at or below -23,173
+  gives the same w3, because r3 is at least 1448. Only the clamp's sign
+  matters.
