@@ -128,6 +128,15 @@ while the view's worst edge at that pin is a rising one; the cause inside
 the model was not found in this pass. The other three engines' reset inputs
 are within the bound.
 
+We also tried tables over the clock pin's transition (5 to 80 ps), since the
+views time the engine's clock tree from an ideal edge and flat timing from
+the top's tap. It made the views worse: setup at SS read 4.5 ps better than
+flat at the median (661 ports over the bound) and hold at FF 2.4 ps at
+worst. At the top, the view's clock pin is one lumped capacitance, and the
+tap's edge there (15.8 ps at FF) is about twice the edge that flat timing
+gives the engine's first clock buffer (8.1 ps), so the tables were read at
+too slow a clock edge. The views keep the ideal clock edge.
+
 Not run in this pass: the corrected views on a rebuilt top (the whole chain
 of release 1.0.1 rebuilds it), and the same corrections for the top's own
 views, which are still the tool's model alone.

@@ -2,11 +2,13 @@
 #   MODE=func|shift CORNER=SS|FF sta -no_splash -exit scripts/flat_timing.tcl
 # Each level's netlist and parasitics are signoff's (build/signoff/LEVEL/layout/final.v and
 # parasitics/CORNER.spef) unless FLAT_TOP_DIR or FLAT_ENGINE_DIR names another folder of the same shape.
+# ENGINE_LIBERTY names an engine timing view to time the top on instead of the engines' netlist.
 
 set mode [expr { [info exists ::env(MODE)] ? $::env(MODE) : "func" }]
 set corner [expr { [info exists ::env(CORNER)] ? $::env(CORNER) : "SS" }]
 set top_dir [expr { [info exists ::env(FLAT_TOP_DIR)] ? $::env(FLAT_TOP_DIR) : "build/signoff/epd_top" }]
 set engine_dir [expr { [info exists ::env(FLAT_ENGINE_DIR)] ? $::env(FLAT_ENGINE_DIR) : "build/signoff/epd_engine" }]
+set engine_liberty [expr { [info exists ::env(ENGINE_LIBERTY)] ? $::env(ENGINE_LIBERTY) : "" }]
 set flow_home [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]
 set work build/checks/flat_timing
 if { $mode ni {func shift} || $corner ni {SS FF} } {
@@ -32,8 +34,9 @@ set top_spef $top_dir/parasitics/$corner.spef
 set engine_spef $engine_dir/parasitics/$corner.spef
 set sdc constraints/epd_top_$mode.sdc
 
+set engine_files [expr { $engine_liberty eq "" ? [list $engine_netlist $engine_spef] : [list $engine_liberty] }]
 set missing {}
-foreach file [concat $cell_libs $sram_libs [list $top_netlist $engine_netlist $top_spef $engine_spef $sdc]] {
+foreach file [concat $cell_libs $sram_libs [list $top_netlist $top_spef $sdc] $engine_files] {
   if { ![file exists $file] } {
     lappend missing $file
   }
@@ -55,10 +58,12 @@ foreach lib $cell_libs {
     set text [read $stream]
     close $stream
     regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+    # Written aside and renamed, since sessions of one corner run side by side
     set lib $work/liberty/[file tail $lib]
-    set stream [open $lib w]
+    set stream [open $lib.[pid] w]
     puts -nonewline $stream $text
     close $stream
+    file rename -force $lib.[pid] $lib
   }
   lappend libs $lib
 }
@@ -68,7 +73,11 @@ suppress_msg 1212
 foreach lib [concat $libs $sram_libs] {
   read_liberty $lib
 }
-read_verilog $engine_netlist
+if { $engine_liberty eq "" } {
+  read_verilog $engine_netlist
+} else {
+  read_liberty $engine_liberty
+}
 read_verilog $top_netlist
 link_design epd_top
 
@@ -83,9 +92,15 @@ if { [llength $engines] != 4 } {
 # The SDC asks for clock arrivals, after which a set_load is not seen until the parasitics are read again.
 proc read_parasitics { top_spef engine_spef engines } {
   read_spef $top_spef
+  if { $engine_spef eq "" } {
+    return
+  }
   foreach engine $engines {
     read_spef -path [get_full_name $engine] $engine_spef
   }
+}
+if { $engine_liberty ne "" } {
+  set engine_spef ""
 }
 read_parasitics $top_spef $engine_spef $engines
 

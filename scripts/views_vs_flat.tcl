@@ -1,6 +1,6 @@
 # Slack of every engine port path of epd_top, timed with the engines' Liberty views or flat (OpenSTA, from the project root)
 #   SIDE=views|flat CORNER=SS|FF OUT=file sta -no_splash -exit scripts/views_vs_flat.tcl
-# Views: the engine Liberty of ENGINE_VIEWS_DIR, as signoff times the top. Flat: scripts/flat_timing.tcl's session.
+# Views: the engine Liberty of ENGINE_VIEWS_DIR, as signoff times the top. Flat: both levels' netlists.
 # Each line of OUT gives an engine instance, port, direction and the worst setup and hold slack in ps of the paths
 # through it, read on the top's leaf pins next to the port (an output's loads, an input's own pin) in the views
 # session and on the engine's own leaf pins next to it (an input's loads inside) in the flat one.
@@ -14,49 +14,14 @@ if { $side ni {views flat} || $corner ni {SS FF} || $out_file eq "" } {
 }
 
 # Session
-if { $side eq "flat" } {
-  set ::flat_session_only 1
-  set ::env(MODE) func
-  source scripts/flat_timing.tcl
-} else {
-  set top_dir [expr { [info exists ::env(FLAT_TOP_DIR)] ? $::env(FLAT_TOP_DIR) : "build/signoff/epd_top" }]
+# The views' session is flat timing's with the engines' Liberty view of the corner in place of their netlist.
+if { $side eq "views" } {
   set views_dir [expr { [info exists ::env(ENGINE_VIEWS_DIR)] ? $::env(ENGINE_VIEWS_DIR) : "" }]
-  set liberty_corner [dict get {SS slow FF fast} $corner]
-  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  set libs {}
-  foreach vt {LVT RVT SLVT} {
-    lappend libs \
-      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
-    lappend libs $lib_dir/$macro.lib
-  }
-  lappend libs $views_dir/epd_engine_$liberty_corner.lib
-  set top_netlist $top_dir/layout/final.v
-  set top_spef $top_dir/parasitics/$corner.spef
-  foreach file [concat $libs [list $top_netlist $top_spef]] {
-    if { ![file exists $file] } {
-      puts "views_vs_flat: missing $file"
-      exit 1
-    }
-  }
-  suppress_msg 1212
-  foreach lib $libs {
-    read_liberty $lib
-  }
-  read_verilog $top_netlist
-  link_design epd_top
-  read_spef $top_spef
-  set ::clock_tree_built 1
-  source constraints/epd_top_func.sdc
-  set_propagated_clock [all_clocks]
-  set_operating_conditions -analysis_type on_chip_variation
-  read_spef $top_spef
+  set ::env(ENGINE_LIBERTY) $views_dir/epd_engine_[dict get {SS slow FF fast} $corner].lib
 }
+set ::flat_session_only 1
+set ::env(MODE) func
+source scripts/flat_timing.tcl
 
 # Top ports left out
 # Their budgets count from the mean register clock arrival, which differs between the two sessions because
