@@ -212,3 +212,81 @@ engine. The RTL stays as it is.
 - The value of v3's low clamp is free (22): anything at or below -23,173
   gives the same w3, because r3 is at least 1448. Only the clamp's sign
   matters.
+
+Release 1.0.1 top bench
+-----------------------
+
+The two gaps in the top bench that the second pass left open are now
+closed. The RTL is unchanged. Figures from ``signoff run
+signoff/epd_top.toml --only lock,design,bench,coverage,mutants`` on the
+RTL of 6a66c89, which is unchanged since, with the bench and cases below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - runs passing
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+     - bench time
+   * - top
+     - 12 of 12
+     - 99.96%
+     - 99.62%
+     - 27 of 30
+     - 19 of 20
+     - 16.4 s
+
+The bench time is the sum of the runs' wall times, as ``signoff`` reports
+it (``rtl_simulation_s``). The same command before the change gave 16.2 s
+on this machine, well under the 33 to 36 s noted above, and the same
+coverage of lines, 1,045 of 1,051 branches and the same mutant table.
+
+The mutant that always loads the tone FIFO's output register only matters
+while the parser holds a beat back. At 1.1111 ns a beat reaches
+``clk_core`` every 3.7 cycles, and the router keeps a token for two cycles
+at most (a PRB in both sets), so no run ever made the FIFO wait. ``two_sets``
+now also plays a new case, ``shared_edge``, with ``clk_core`` at 2.2 ns.
+Its last two PRBs belong to both sets, so the router falls behind the
+stream at the end of every symbol and the symbol's last beat waits in the
+register. This costs 0.2 s. We put the fault by hand into a scratch copy of
+``epd_tone_fifo`` (the enable of ``stage_entry`` tied high), built the bench
+on it and ran ``+test=two_sets``, which fails:
+
+::
+
+   ERROR 78148.916 ns: status of subframe 4 (shared_edge frame 0, started 77487.1 ns) is
+   00000000000000001901000000000112, expected 000000000000000000000000000d0012 under mask
+   ffffffffffffff0000000000ffffffff
+   BENCH FAIL 34 errors
+
+Both subframes of the case come back aborted with a cut tone packet, since
+the last beat of a symbol is replaced by the next symbol's first. The
+other runs we tried on that copy (``workload``, ``reset_fe``,
+``reset_fe_phases``) pass. The default draw does not hold this mutant, so
+the table above is the same as without the change.
+
+Since 2cd429b the port model has taken the beat on the first ``clk_fe``
+edge after ``rst_fe_n`` falls, but only as the first beat of a packet. When
+that beat was a last beat, the run stopped with a bench error ("front-end
+reset too close to the previous packet"), a guard from the time when the
+flush emptied the FIFO. The model now follows the reset table of the
+interface document (Resets, "last beat taken after rst_fe_n falls"): the
+packet ends whole and the reset cuts nothing. A scenario has to ask for
+such a reset, and the model checks that the boundary really lies on that
+edge. ``reset_fe_phases`` now ends with a core reset and eight falls of
+``rst_fe_n`` one ``clk_fe`` cycle ahead of the boundaries of a new case,
+``reset_edge``: the last beats of a configuration, of symbols 6 and 13 and
+of a start symbol update, and once the first beat of an unknown packet
+right behind a configuration. The case's records, taken from the model
+without any reset, hold for both subframes, so the RTL agrees with the
+document and there is no miss to list. To see that the new falls notice a
+capture that loses that beat, we gave a scratch copy of ``epd_top`` a
+``rst_fe_n`` synchronizer of one flop, so the flush starts an edge early,
+and ran only the falls ahead of boundaries on it. Both subframes fail: the
+first reports ``bad_config``, since the configuration's last beat is lost
+(status ``...0100020000000082``, the case expects ``...0000000208000a``),
+and the second comes back aborted with ``tones_cut`` at 3. The scratch
+copies and that trimmed bench are not kept in the tree.

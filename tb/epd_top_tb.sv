@@ -474,6 +474,7 @@ module epd_top_tb;
   real last_packet_end = 0.0;
   bit strict_reset_point = 1'b1;
   bit reset_between_packets = 1'b0;
+  bit reset_at_boundary = 1'b0;
 
   // a subframe under a configuration that passed its checks
   function automatic bit checked(int group);
@@ -580,12 +581,20 @@ module epd_top_tb;
     end
   endtask
 
-  // Scenarios cut well away from the previous packet's end, because the
-  // flush also loses beats still in the FIFO.
+  // Scenarios cut well away from the previous packet's end unless they ask
+  // for a boundary. That boundary must then lie on this edge: a packet ends
+  // here, or one begins here right behind a packet that ended on the edge
+  // before.
   task automatic enter_reset();
     bit core = !rst_core_n;
-    if (!core && strict_reset_point && $realtime - last_packet_end < 300.0 && (!in_packet || packet_beats < 16))
+    if (!core && reset_at_boundary) begin
+      if (in_packet ? packet_beats != 1 || $realtime - last_packet_end > 1.5 * fe_period
+                    : last_packet_end != $realtime)
+        fail("bench: no packet boundary on the first edge of a reset meant for one");
+    end else if (!core && strict_reset_point && $realtime - last_packet_end < 300.0
+                 && (!in_packet || packet_beats < 16)) begin
       fail("bench: front-end reset too close to the previous packet");
+    end
     if (!core && in_packet) begin
       if (reset_between_packets)
         fail("bench: a packet was under way at a reset meant for a gap");
@@ -599,10 +608,11 @@ module epd_top_tb;
         cut_tone_event = tone_cuts.size() - 1;
         abort_group(receiving);
       end
-    end else if (!core && strict_reset_point && !reset_between_packets) begin
+    end else if (!core && strict_reset_point && !reset_between_packets && !reset_at_boundary) begin
       fail("bench: front-end reset outside a packet");
     end
     reset_between_packets = 1'b0;
+    reset_at_boundary = 1'b0;
     in_packet = 1'b0;
   endtask
 
@@ -619,7 +629,8 @@ module epd_top_tb;
   // Beats of the first three edges after a reset are ignored, and so is
   // the rest of any packet that one of them starts or continues. Until a
   // boundary, an idle cycle also ends such a packet. The beat on the first
-  // edge after rst_fe_n falls alone is still taken.
+  // edge after rst_fe_n falls alone is still taken, and when it is a last
+  // beat its packet ends whole before the reset cuts anything.
   task automatic port_edge(logic valid, logic last, logic [1:0] user, logic [127:0] data, int note);
     bit in_reset = !rst_fe_n || !rst_core_n;
     if (in_reset) begin
@@ -1454,8 +1465,50 @@ module epd_top_tb;
     wait_reported(100000.0);
   endtask
 
+  // rst_fe_n falls in the clk_fe cycle ahead of a packet boundary, 0.43 ns
+  // earlier at each fall. In the first subframe the beat on the first edge
+  // after the fall is the last of the configuration, of symbols 6 and 13 and
+  // of the one-beat start symbol update, and each of these packets ends
+  // whole. In the second it is first the unknown packet's first beat, right
+  // behind the configuration's last, so that packet is cut; we skip its
+  // other two beats. The case's records hold throughout.
+  task automatic reset_on_boundaries();
+    int resets[$];
+    int resume[$];
+    int from = 0;
+    load_case("reset_edge");
+    for (int frame = 0; frame < case_frame_count; frame++) begin
+      if (frame == 0) begin
+        resets.push_back(frame_config(frame) + 7);
+        resume.push_back(frame_config(frame) + 8);
+      end else begin
+        resets.push_back(frame_config(frame) + 8);
+        resume.push_back(frame_first(frame));
+      end
+      resets.push_back(frame_line(frame, 7, 0) - 1);
+      resets.push_back(frame_line(frame, 13, 0) - 1);
+      resets.push_back(frame_last(frame));
+      for (int back = 3; back > 0; back--)
+        resume.push_back(resets[resets.size() - back] + 1);
+    end
+
+    foreach (resets[index]) begin
+      play_lines(from, resets[index] + 1, 1'b1, 1'b1, resets[index], 300 + index);
+      wait (mark_reached == 300 + index);
+      #(fe_period - 0.15 - 0.43 * index);
+      reset_at_boundary = 1'b1;
+      start_reset(1'b0, 1'b1, MIN_RESET_NS);
+      push_idle(3);
+      end_reset();
+      from = resume[index];
+    end
+    play_lines(from, case_line_count, 1'b1, 1'b1, -1, -1);
+    wait_reported(100000.0);
+  endtask
+
   // Cuts in the first beats of configuration packets and of first symbols,
-  // between complete subframes whose status records check the counts
+  // between complete subframes whose status records check the counts. Then
+  // a core reset clears the counts for the falls ahead of boundaries.
   task automatic run_reset_fe_phases();
     power_up();
     load_case("clean");
@@ -1468,6 +1521,9 @@ module epd_top_tb;
     wait_reported(100000.0);
     play_frame(2, 1'b1, 1'b0);
     wait_reported(100000.0);
+
+    power_up();
+    reset_on_boundaries();
   endtask
 
   // rst_core_n alone. The run starts from random state and random traffic
@@ -1776,6 +1832,20 @@ module epd_top_tb;
     return raw;
   endfunction
 
+  // The case whose last two PRBs are in both sets runs with clk_core at
+  // 2.2 ns. At 1.1111 ns a beat comes every 3.7 cycles and the router keeps a
+  // token for two at most, so the tone FIFO's output register never waits on
+  // the parser. At 2.2 ns those PRBs' two cycles a beat outrun the stream,
+  // and the last beat of each symbol waits there.
+  localparam real SLOW_CORE_NS = 2.2;
+
+  task automatic play_case_slow_core(string name);
+    real usual = core_period;
+    core_period = SLOW_CORE_NS;
+    play_case(name, 1'b1);
+    core_period = usual;
+  endtask
+
   initial begin
     #0.01;
     if (test == "workload")
@@ -1805,6 +1875,7 @@ module epd_top_tb;
       power_up();
       play_case("two_sets", 1'b1);
       play_case("shared_pair", 1'b1);
+      play_case_slow_core("shared_edge");
       play_case("shared_pilots", 1'b1);
       play_case("csi_rs", 1'b1);
       play_case("small_payload", 1'b1);

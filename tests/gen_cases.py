@@ -417,6 +417,50 @@ def case_threshold(rng):
     return stream, 0
 
 
+def case_shared_edge(rng):
+    """PRBs 10 and 11, the last two of the carrier, belong to both sets, which share one n_ID.
+
+    The router takes two cycles for each of their beats, so the last beat
+    of every symbol comes while the router is still busy with the one
+    before. The bench plays this case with a slow clk_core.
+    """
+    stream = Stream(rng)
+    for index, subframe in enumerate((4, 5)):
+        bank = tx.make_bank(12, subframe, rntis(rng, 2), [
+            tx.make_set([1, 4, 10, 11], [2, 3, 2, 1], 60 + index),
+            tx.make_set([10, 11], [2, 2, 1], 60 + index),
+        ], 28, 0, v_shift=index)
+        if index:
+            stream.gap()
+        stream.config(bank)
+        stream.subframe(bank, [(0, 1, 0, 0), (1, 1, 0, 1)])
+    return stream, 0
+
+
+def case_reset_edge(rng):
+    """Packets back to back, at whose boundaries the bench lets rst_fe_n fall one clk_fe cycle ahead.
+
+    Each subframe has a configuration that states the wrong start symbol,
+    an unknown packet of three beats right behind it, and a type 2 update
+    between symbols 12 and 13 that corrects the start symbol. A packet that
+    ends on the first clk_fe edge after the fall is taken whole, so the
+    records are those of the stream without resets. The unknown packet is
+    counted as dropped whether it arrives whole or is cut at its first beat.
+    """
+    stream = Stream(rng)
+    for index, (subframe, stated, actual) in enumerate(((2, 4, 1), (7, 1, 3))):
+        bank = tx.make_bank(6, subframe, rntis(rng, 2), [
+            tx.make_set([0, 2, 3, 5], [2, 3, 2, 1], 140 + index),
+        ], 30, 0, crs_ports=index, v_shift=2 + index, start_symbol=actual)
+        if index:
+            stream.gap()
+        stream.config(dict(bank, start_symbol=stated))
+        stream.packet([5, 0, 0])
+        inserts = {12: tx.packet_lines(tx.start_packet(actual))}
+        stream.subframe(bank, [(0, 1, 0, 0), (0, 2, 0, 1)], inserts=inserts)
+    return stream, 0
+
+
 CASES = {
     "workload": case_workload,
     "clean": case_clean,
@@ -431,6 +475,8 @@ CASES = {
     "small_payload": case_small_payload,
     "threshold": case_threshold,
     "shared_pilots": case_shared_pilots,
+    "reset_edge": case_reset_edge,
+    "shared_edge": case_shared_edge,
 }
 
 

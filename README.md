@@ -101,6 +101,16 @@ Open:
 - The top's own hand-off views are still the tool's model without these
   corrections (doc/integration.rst).
 
+Closed for release 1.0.1 (runs/verification.rst):
+
+- The top bench catches the tone FIFO mutant that always loads the FIFO's
+  output register (`two_sets` also plays the new case `shared_edge` with
+  `clk_core` at 2.2 ns), and its capture model takes a last beat on the
+  first `clk_fe` edge after `rst_fe_n` falls, as the interface document
+  says (new case `reset_edge` in `reset_fe_phases`).
+- The engine's six surviving mutants are argued equivalent at its ports,
+  and the redundant logic they show is listed as weaknesses.
+
 ## Layout of the repository
 
 | folder | contents |
