@@ -122,11 +122,17 @@ paths).
 
 The step fails on release 1.0's views, as it should. On the corrected views
 one port is still over the bound: hold into ``u_engine1/rst_core_n`` reads
-3.1 ps better than flat, with 143.5 ps of slack flat. The flat path falls
-through the engine's reset buffers (two of them repeaters on long wires),
-while the view's worst edge at that pin is a rising one; the cause inside
-the model was not found in this pass. The other three engines' reset inputs
-are within the bound.
+3.1 ps better than flat (falling input: 146.7 ps on the views, 143.5 ps
+flat). The data reaches the pin within 1 ps of flat timing, so the gap is in
+the capture clock. The views time the engine's clock tree from an ideal edge
+at its pin, while flat timing drives the engine's first clock buffer from
+the top's tap through the engine's own wire: that buffer's delay with its
+wire reads 48.3 ps flat against about 40 ps from an ideal edge, and the
+view's lumped clock pin makes up only part of it (the tap's output is
+2.4 ps later and its wire 2.7 ps). The capture clock inside the engine is
+thus a few ps later in flat timing, which costs hold on inputs and helps
+hold on outputs. The other three engines' reset inputs are within the
+bound.
 
 We also tried tables over the clock pin's transition (5 to 80 ps), since the
 views time the engine's clock tree from an ideal edge and flat timing from
