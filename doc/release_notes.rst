@@ -31,8 +31,12 @@ What changes
 How it is built
 ~~~~~~~~~~~~~~~
 
-One ``make signoff NUM_CORES=8`` in a fresh clone of the release commit with
-an empty build folder, end to end. Its figures will be entered here.
+One ``make signoff NUM_CORES=8`` in a fresh clone of 8478c08 with an empty
+build folder, end to end, started 2026-12-25 23:11 UTC (run records, tenth
+pass). The engine's routed run passed sign-off's timing and electrical
+checks, so no engine ECO round was built, and its whole run gave SIGNOFF
+PASS (27 checks, setup +6.1 ps at SS, hold +2.4 ps at FF). The top's figures
+will be entered here when its rounds and sign-off have run.
 
 Open
 ~~~~

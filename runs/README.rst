@@ -564,6 +564,17 @@ corner).
      - 0
      - 49,366
      - 8,283
+   * - rel main
+     - engine
+     - 8478c08, from a clean checkout
+     - finish, whole sign-off PASS (no ECO round built)
+     - +6.1 (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 0
+     - 0
+     - 53,474
+     - 7,839
 
 The records:
 
@@ -603,3 +614,5 @@ The records:
 - ``ninth_pass.rst``: why the engine views read the engine's port paths
   better than flat timing, their correction, and the views-against-flat
   step of ``make views``.
+- ``tenth_pass.rst``: the release 1.0.1 chain (runs rel main and after,
+  in a build folder of their own).
