@@ -38,6 +38,41 @@ Top
 The top (rel main) was synthesized and placed on these views. Its global
 route read setup -213.6 ps and hold -79.9 ps on placement-style
 parasitics, against -208.3 ps and -71.4 ps in release 1.0's clean main, the
-same picture as then, which detailed routing and extraction cleared. Detailed routing was under way at the end of
-this working session; the rounds, the whole sign-off, the own checks and
-the views follow in the next.
+same picture as then. Detailed routing ended with 0 violations. Sign-off's
+timing, clock and electrical checks on rel main (the source of round eco,
+``build/signoff/epd_top-main``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rel main
+     - release 1.0 clean main
+   * - setup at SS
+     - -50.6 ps, 537 endpoints
+     - -52.8 ps
+   * - hold at FF
+     - -24.9 ps, 215 endpoints
+     - -25.0 ps
+   * - slew at SS
+     - 11 pins over, worst ``wire15307/A`` 424 ps
+     - not recorded here
+   * - clocks
+     - pass
+     - 4 ``clk_fe`` pins over 60 ps at TT
+
+Round eco (every net rerouted) then moved two ``clk_fe`` leaf drivers to
+their registers (38 and 62 um), inserted 28 slew buffers and 2,397 hold
+buffers, and rerouted 56,251 nets; its detailed route was running at the
+end of this working session.
+
+The views' comparison (``make views-vs-flat``) was also run on rel main,
+against sign-off's netlists and parasitics of both levels, ahead of the
+chain's own step. Setup at SS is within 0.9 ps on all 952 engine port
+paths, and hold at FF within the bound on 951; ``u_engine1/rst_core_n``
+reads 3.2 ps better on the views (135.3 ps against 132.1 ps flat), as on
+release 1.0's databases (ninth pass). The chain's own step on the
+signed-off round is therefore expected to fail on that port.
+
+The rounds after eco, the whole sign-off, the own checks and the views
+follow in the next working session.
