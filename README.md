@@ -89,8 +89,11 @@ Closed in this pass (`runs/eighth_pass.rst`):
 
 Open:
 
-- Release 1.0.1's chain (`make signoff NUM_CORES=8`, fresh clone, empty
-  build folder) has not finished; the table above is release 1.0's.
+- Release 1.0.1's chain (`make signoff NUM_CORES=8`, fresh clone of
+  8478c08, empty build folder) has not finished; the table above is
+  release 1.0's. So far the engine passed sign-off without an ECO round
+  (SIGNOFF PASS, 27 checks, setup +6.1 ps, hold +2.4 ps) and the top is in
+  its first ECO round (runs/tenth_pass.rst).
 - Release 1.0's engine views read the engine's port paths up to 10 ps
   (hold at FF) and 86 ps (setup at SS) better than flat timing, and flat
   timing of release 1.0 with the new slew check fails at SS on six pins
