@@ -63,8 +63,17 @@ timing, clock and electrical checks on rel main (the source of round eco,
 
 Round eco (every net rerouted) then moved two ``clk_fe`` leaf drivers to
 their registers (38 and 62 um), inserted 28 slew buffers and 2,397 hold
-buffers, and rerouted 56,251 nets; its detailed route was running at the
-end of this working session.
+buffers, and rerouted 56,251 nets. Sign-off's checks on it
+(``build/signoff/epd_top-eco``): hold and clocks pass at every corner;
+setup -87.0 ps at SS on 2 endpoints (the flow's final report: -90.8 ps),
+both from ``scan_in[2]`` to the start of a chain in ``u_router``; slew over
+the limit on 2 pins, ``wire15360/A`` (634 ps at SS) and ``wire15307/A``.
+The first is on that same path: a BUFx4f repeater drives 42 fF of wire
+into ``wire15360``, whose delay is then 338 ps. Round eco2 (10 ps setup and
+6 ps hold margin) inserted 18 slew buffers and 2 hold buffers; its
+incremental reroute stopped on one pin without access point (DRT-1231),
+and its retry rerouted every net. That route was running at the end of
+this working session.
 
 The views' comparison (``make views-vs-flat``) was also run on rel main,
 against sign-off's netlists and parasitics of both levels, ahead of the
