@@ -72,8 +72,9 @@ The first is on that same path: a BUFx4f repeater drives 42 fF of wire
 into ``wire15360``, whose delay is then 338 ps. Round eco2 (10 ps setup and
 6 ps hold margin) inserted 18 slew buffers and 2 hold buffers; its
 incremental reroute stopped on one pin without access point (DRT-1231),
-and its retry rerouted every net. That route was running at the end of
-this working session.
+and its retry rerouted every net. That route ended with 0 violations; the
+round's report and GDS were being written at the end of this working
+session.
 
 The views' comparison (``make views-vs-flat``) was also run on rel main,
 against sign-off's netlists and parasitics of both levels, ahead of the
