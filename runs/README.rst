@@ -732,3 +732,5 @@ The records:
 - ``twelfth_pass.rst``: the top's new layout after the router and tone
   FIFO changes, and its global route with layers by resistance (runs
   probe, probeB and twelfth main).
+- ``thirteenth_pass.rst``: the top's new layout built again from an empty
+  build folder, the layers of its slew nets, and its ECO rounds.

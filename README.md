@@ -21,10 +21,10 @@ every subframe whose PRB 0 is in both sets, and the tone FIFO's output
 register loaded entries that the write pointer did not yet show
 (runs/verification.rst, PRB 0 in both sets). The engine's RTL is
 unchanged. The top's new layout is built by a new `make signoff` run
-(runs/twelfth_pass.rst). Its routed top missed sign-off by 5.1 ps of
-setup at SS, 14.7 ps of hold at FF and 7 pins over the slew limit (worst
-361 ps), and its first ECO round was routing when this commit landed
-(picture: runs/epd_top_twelfth_main.png). The figures and the picture
+(runs/twelfth_pass.rst, runs/thirteenth_pass.rst). Its routed top missed
+sign-off by 5.1 ps of setup at SS, 14.7 ps of hold at FF and 7 pins over
+the slew limit (worst 361 ps), and its first ECO round was routing when
+this commit landed (picture: runs/epd_top_twelfth_main.png). The figures and the picture
 below are release 1.0's, on the top's earlier RTL.
 
 ![Routed top: four engines in a row, the east end and its three SRAMs](runs/epd_top_route.png)
@@ -89,7 +89,8 @@ Closed in release 1.0 (`runs/eighth_pass.rst`):
 
 Open:
 
-- The top's new layout (runs/twelfth_pass.rst) is not finished, so the top
+- The top's new layout (runs/twelfth_pass.rst, built again in
+  runs/thirteenth_pass.rst) is not finished, so the top
   at this commit is not signed off and the table above is release 1.0's.
   The engine of that run came out as before and passed its whole sign-off
   (SIGNOFF PASS, 28 checks, setup +6.1 ps at SS, hold +2.4 ps at FF, no
@@ -108,7 +109,8 @@ Open:
 - The top's global route now assigns the critical tenth of the nets to
   layers by resistance. In the new routed run nine of the ten nets across
   the engine row are on M5 or M7, and none of them drives a pin over the
-  slew limit; the router's tone registers still do.
+  slew limit; the router's tone registers still do: their nets run 130 to
+  150 um on M2 along the engine row's top edge (runs/thirteenth_pass.rst).
 - The ECO's slew repair reads sign-off's parasitics for the nets it has,
   and none for the nets it creates, so its buffering is blind on long
   nets (EST-0027); its setup repair estimate and sign-off differed by
