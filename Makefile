@@ -289,21 +289,25 @@ ECO_VARIANT ?= eco
 # - The engine's rounds keep its flow's margins (10 ps setup, 15 ps hold, flow/common.mk), which also cover
 #   the 4 to 6 ps by which hold inside a block reads worse in flat timing than alone.
 ECO_ROUNDS_epd_engine ?= $(ECO_VARIANT) $(ECO_VARIANT)2
-# - The top's fourth round moves no cell: it reroutes each net that drives a pin over the slew limit in
-#   sign-off's SS report of the round before on M6 and M7 (flow/eco_promote.tcl, where the reason stands),
-#   and the fifth is an incremental round again for what that leaves. The fourth is a link to its source
-#   when that source passes sign-off's electrical check, since it then has no pin to promote.
+# - The top's second round moves no cell: it reroutes each net that drives a pin over the slew limit in
+#   sign-off's SS report of the round before on M6 and M7 (flow/eco_promote.tcl, where the reason stands).
+#   It is a link to its source when that source passes sign-off's electrical check, since it then has no
+#   pin to promote. It follows the first round directly because that round's slew repair leaves such nets
+#   as they were: in the thirteenth pass, round eco kept the two tone-register nets of 130 um on M2 (362 ps
+#   at SS) with their driver and wiring unchanged, and the incremental rounds run the same repair.
+#   The rounds after it are incremental rounds for what the promotion's reroute leaves.
 ECO_ROUNDS_epd_top ?= $(ECO_VARIANT) $(ECO_VARIANT)2 $(ECO_VARIANT)3 $(ECO_VARIANT)4 $(ECO_VARIANT)5 $(ECO_VARIANT)6
-ECO_ARGS_epd_top_$(ECO_VARIANT)2 ?= ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 ECO_REROUTE_ALL_epd_top=0
-ECO_ARGS_epd_top_$(ECO_VARIANT)3 ?= ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 ECO_REROUTE_ALL_epd_top=0
-ECO_ONLY_FOR_epd_top_$(ECO_VARIANT)4 ?= electrical
-ECO_ARGS_epd_top_$(ECO_VARIANT)4 ?= ECO_SCRIPT=flow/eco_promote.tcl ECO_PROMOTE_HORIZONTAL=M6 ECO_PROMOTE_VERTICAL=M7 \
+ECO_ONLY_FOR_epd_top_$(ECO_VARIANT)2 ?= electrical
+ECO_ARGS_epd_top_$(ECO_VARIANT)2 ?= ECO_SCRIPT=flow/eco_promote.tcl ECO_PROMOTE_HORIZONTAL=M6 ECO_PROMOTE_VERTICAL=M7 \
 	ECO_SLEW_REPORT=$(CURDIR)/build/signoff/epd_top-$$prev/timing/func/SS/max_slew.rpt ECO_REROUTE_ALL_epd_top=1
+ECO_ARGS_epd_top_$(ECO_VARIANT)3 ?= ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 ECO_REROUTE_ALL_epd_top=0
+ECO_ARGS_epd_top_$(ECO_VARIANT)4 ?= ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 ECO_REROUTE_ALL_epd_top=0
 ECO_ARGS_epd_top_$(ECO_VARIANT)5 ?= ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 ECO_REROUTE_ALL_epd_top=0
-# - The sixth round is incremental and stays so for up to four tries. Round eco5's repair read every
-#   endpoint at +10.4 ps or more, and after its retry had rerouted every net sign-off read the path from
-#   u_collector.job_buffer to u_decoder.gather.dematch.column_q[0] at -6.9 ps; an incremental try
-#   reroutes only the nets that changed (run records, eleventh pass).
+# - The sixth round is incremental and stays so for up to four tries. In the chain on the earlier RTL,
+#   whose fourth round was the promotion, round eco5's repair read every endpoint at +10.4 ps or more,
+#   and after its retry had rerouted every net sign-off read the path from u_collector.job_buffer to
+#   u_decoder.gather.dematch.column_q[0] at -6.9 ps; an incremental try reroutes only the nets that
+#   changed (run records, eleventh pass).
 #   Its setup repair leaves buffering out: the first try stopped on RSZ-0074 when the buffer move asked the
 #   global route for the tree of u_collector.job_buffer's net (1 of 17 loads reached), and round eco5 had
 #   reached +10.4 ps on these paths with sizing, threshold-voltage swaps and pin swaps alone.

@@ -271,7 +271,11 @@ The top builds ``clk_core`` in three parts (``flow/epd_top/clock_tree.tcl``).
   by the registers it clocks: more than 8 an ICGx4, 5 to 8 an ICGx2, fewer
   keep the ICGx1 of synthesis. On run t4's routed layout, fifteen ICGx1 gates
   of 9 to 16 registers (sized only above 16 then) gave 207 register clock
-  pins 65 to 169 ps of slew at TT against the 60 ps limit. Each tap hangs on
+  pins 65 to 169 ps of slew at TT against the 60 ps limit. The top's ECO
+  (``flow/epd_top/eco_pre.tcl``) makes an ICGx4 of any smaller gate whose
+  registers span more than 20 um (half perimeter with the gate): a gate
+  split off with 2 registers 41.7 um apart stayed an ICGx1 and gave their
+  clock pins 72.6 ps at TT (run records, thirteenth pass). Each tap hangs on
   the nearest spine stage, and each engine pin on a tap 4 um below it. The
   tree builder then clocks each register tap and ``clk_fe``
   (``CTS_ARGS`` with ``-clk_nets``, written by the hook). Gated nets are not

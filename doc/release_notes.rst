@@ -42,6 +42,13 @@ What changes
   by their resistance (run records, twelfth pass), so the nets across the
   engine row go to M7, and the promotion round stands only when sign-off's
   electrical check fails.
+- The top's promotion round is the second round, right after the first
+  (run records, thirteenth pass): the first round's slew repair left the
+  nets of two pins over the limit as they were, and the incremental rounds
+  run the same repair. The promotion finds a register's pin under the
+  escaped name that the database keeps.
+- The top's ECO makes an ICGx4 of a smaller clock gate whose registers span
+  more than 20 um (Floorplan, Clock trees).
 
 How it is built
 ~~~~~~~~~~~~~~~
@@ -49,7 +56,11 @@ How it is built
 The top's RTL changed at da6fe8f, so the chain below, which was built on
 the RTL before it, does not give the release, and its databases were not
 kept. A new ``make signoff NUM_CORES=8`` from an empty build folder started
-on 2026-12-26 (run records, twelfth pass).
+on 2026-12-26 (run records, twelfth pass), and again on a new machine on
+2026-12-26 at ee7fadb (thirteenth pass). In that run round eco was built
+with the round list of df6ecba; the commit that follows it makes the
+promotion the second round and adds the clock gate rule, and the rounds
+from eco2 on are built with it.
 
 The chain of the tenth and eleventh passes was one ``make signoff
 NUM_CORES=8`` in a fresh clone with an empty build folder, started

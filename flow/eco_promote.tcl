@@ -61,12 +61,19 @@ foreach line [split $text "\n"] {
   }
 }
 
-# Each pin's net; a top-level pin of a block instance (u_engine3/tone_data[11]) is an instance pin too
+# Each pin's net; a top-level pin of a block instance (u_engine3/tone_data[11]) is an instance pin too.
+# The report writes names as sign-off reads them, and the database keeps the brackets of a register's
+# name escaped (u_router.tone_data\[43\]$_DFFE_PP_), so each pin is looked up in all three spellings.
 set nets {}
 foreach pin $pins {
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL"} {
     set iterm [$block findITerm [string map {\\ {}} $pin]]
+  }
+  if {$iterm eq "NULL"} {
+    set slash [string last / $pin]
+    set escaped [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [$block findITerm $escaped[string range $pin $slash end]]
   }
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 974 "no net on pin $pin of $::env(ECO_SLEW_REPORT)"

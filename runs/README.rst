@@ -685,6 +685,17 @@ corner).
      - 0
      - 48,591
      - 8,238
+   * - thirteenth eco
+     - top
+     - ee7fadb, empty build folder
+     - ECO round eco, sign-off timing, clocks and electrical (FAIL: 2 slew pins, 2 clock pins)
+     - +11.5 (sign-off)
+     - 0
+     - +0.7 ps FF (sign-off)
+     - 0
+     - 0
+     - 48,591
+     - 8,405
 
 The records:
 

@@ -118,6 +118,51 @@ puts "eco: $moves clock leaf drivers moved, $splits clock leaves split"
 # at SS (the tree's padding stage) ahead of it; engine run e3's views are 25.6 ps earlier than engine
 # run eco's, on which top run t6 was balanced.
 source $::env(PROJECT_DIR)/flow/epd_top/clock_tree.tcl
+
+# Clock gates that drive registers far apart
+# The tree stage sizes a gate by the number of registers it drives (::top_clock::gates_to_registers),
+# and a gate that split_gates cut off with few registers stays ICGx1. In the thirteenth pass such an
+# ICGx1 drove 2 registers 41.7 um apart (on M6), whose clock pins read 72.6 ps at TT against 60, while
+# every other ICGx1 spanned under 3 um, ICGx2 gates up to 18.8 um and ICGx4 gates up to 66.7 um passed.
+# A gate whose registers span more than gate_span (um, half perimeter with the gate) becomes the tree's
+# largest gate, ICGx4.
+set gate_span 20.0
+set gates_upsized 0
+foreach gate [$block getInsts] {
+  set master [[$gate getMaster] getName]
+  if {![string match ICG* $master] || $master eq $::top_clock::gate_master} {
+    continue
+  }
+  set out [[$gate findITerm GCLK] getNet]
+  if {$out eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [iterm_xy $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  lassign [iterm_xy [$gate findITerm GCLK]] gx gy
+  lappend xs $gx
+  lappend ys $gy
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $gate_span} {
+    $gate swapMaster [[ord::get_db] findMaster $::top_clock::gate_master]
+    incr gates_upsized
+    puts [format "eco: clock gate %s (%s, %d registers over %.1f um) becomes %s" [$gate getName] $master \
+      [expr {[llength $xs] - 1}] $span $::top_clock::gate_master]
+  }
+}
+puts "eco: $gates_upsized clock gates upsized for the span of their registers"
+
 set tree_file [file join [file dirname $::env(ECO_SOURCE)] 4_cts_engine_latency.txt]
 if {[file readable $tree_file]} {
   set handle [open $tree_file]

@@ -23,8 +23,11 @@ register loaded entries that the write pointer did not yet show
 unchanged. The top's new layout is built by a new `make signoff` run
 (runs/twelfth_pass.rst, runs/thirteenth_pass.rst). Its routed top missed
 sign-off by 5.1 ps of setup at SS, 14.7 ps of hold at FF and 7 pins over
-the slew limit (worst 361 ps), and its first ECO round was routing when
-this commit landed (picture: runs/epd_top_twelfth_main.png). The figures and the picture
+the slew limit (worst 361 ps) (picture: runs/epd_top_twelfth_main.png).
+Its first ECO round passed setup and hold at every corner and left 2 pins
+over the slew limit and 2 register clock pins over 60 ps at TT; its
+second round, which reroutes those two nets on M6/M7, was routing when
+this commit landed. The figures and the picture
 below are release 1.0's, on the top's earlier RTL.
 
 ![Routed top: four engines in a row, the east end and its three SRAMs](runs/epd_top_route.png)
@@ -97,8 +100,12 @@ Open:
   ECO round). The top's routed run missed setup by 5.1 ps at SS on 3
   endpoints and hold by 14.7 ps at FF on 25, with 7 pins over the slew
   limit on the router's tone registers and 2 register clock pins at
-  71.2 ps (60 ps at TT); its ECO rounds, whole sign-off, own checks and
-  views are still to run.
+  71.2 ps (60 ps at TT). Its first ECO round passed setup (+11.5 ps at
+  SS) and hold (+0.7 ps at FF) and left 2 slew pins (362 ps) on two-pin
+  nets of 130 um on M2, which the ECO's slew repair leaves as they are,
+  and 2 clock pins (72.6 ps at TT) behind an ICGx1 whose registers stand
+  41.7 um apart (runs/thirteenth_pass.rst). The later rounds, whole
+  sign-off, own checks and views are still to run.
 - The last chain on the earlier RTL (runs/tenth_pass.rst,
   runs/eleventh_pass.rst) did not reach SIGNOFF PASS at the top: its
   rounds left pins over the slew limit (up to 888 ps) on nets routed
@@ -181,7 +188,7 @@ both levels.
 level is routed as `ROUTED_VARIANT` (`main`) and repaired by its ECO rounds
 (`ECO_ROUNDS_epd_engine`: `eco`, `eco2`; `ECO_ROUNDS_epd_top`: `eco` to
 `eco6`), each by `make eco-LEVEL` (`flow/eco.tcl`, or the script a round
-names: the top's fourth round, `flow/eco_promote.tcl`, reroutes nets on
+names: the top's second round, `flow/eco_promote.tcl`, reroutes nets on
 M6/M7) from the round before, on the parasitics of a `signoff run --only
 parasitics,slack,clocks,electrical` of its source (in
 `build/signoff/LEVEL-SOURCE/`). A round whose source passes those checks,
