@@ -388,6 +388,23 @@ proc ::top_clock::split_gates {row_bottom row_top east_x bottom} {
   puts "top clock: $split clock gates split by region into $clones clones"
 }
 
+# Positions (um) of the pins that a clock gate drives, as {xs ys}: empty lists for a gate without loads
+proc ::top_clock::gate_load_xy {gate} {
+  set xs {}
+  set ys {}
+  set out [[$gate findITerm GCLK] getNet]
+  if {$out ne "NULL"} {
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [iterm_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  return [list $xs $ys]
+}
+
 # Each clock gate moves to the centroid of the registers it drives. Placement leaves a gate between its
 # enable logic and its registers, and the tree builder then moves it to its registers: in run main, gate
 # _85858_ went from the east end (601, 229) to the north strip (302, 249) after its tap had been hung on
@@ -406,19 +423,7 @@ proc ::top_clock::gates_to_registers {} {
     }
   }
   foreach gate [instances_of ICG*] {
-    set out [[$gate findITerm GCLK] getNet]
-    if {$out eq "NULL"} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$out getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [iterm_xy $iterm] x y
-        lappend xs $x
-        lappend ys $y
-      }
-    }
+    lassign [gate_load_xy $gate] xs ys
     if {[llength $xs] == 0} {
       continue
     }

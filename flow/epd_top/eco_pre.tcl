@@ -133,19 +133,7 @@ foreach gate [$block getInsts] {
   if {![string match ICG* $master] || $master eq $::top_clock::gate_master} {
     continue
   }
-  set out [[$gate findITerm GCLK] getNet]
-  if {$out eq "NULL"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$out getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [iterm_xy $iterm] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
+  lassign [::top_clock::gate_load_xy $gate] xs ys
   if {[llength $xs] == 0} {
     continue
   }
