@@ -147,3 +147,10 @@ eco2 (promotion) then promoted the two nets::
    eco promote: net13433, place13434 (156.9, 232.3) to u_router.tone_data\[32\]$_DFFE_PP_ (21.6, 232.1), on M6 and M7
    eco promote: 2 nets from 2 pins over the slew limit
    eco promote: 54936 more nets rerouted on their guides (ECO_REROUTE_ALL)
+
+Its detailed route was in its second iteration (19,949 violations after
+the first, as round eco had at that point) when this working session
+ended; its sign-off and the rounds after it follow in the next one.
+
+CI (``.ci/run`` in a fresh clone of 5cf23f3 with an empty HOME,
+``NUM_CORES=4``, beside the chain) passed (``CI_RC=0``).
