@@ -149,8 +149,8 @@ eco2 (promotion) then promoted the two nets::
    eco promote: 54936 more nets rerouted on their guides (ECO_REROUTE_ALL)
 
 Its detailed route was in its second iteration (19,949 violations after
-the first, as round eco had at that point) when this working session
-ended; its sign-off and the rounds after it follow in the next one.
+the first, as round eco had at that point) when these records landed;
+its sign-off and the rounds after it are still to run.
 
 CI (``.ci/run`` in a fresh clone of 5cf23f3 with an empty HOME,
 ``NUM_CORES=4``, beside the chain) passed (``CI_RC=0``).
