@@ -284,7 +284,7 @@ ECO_VARIANT ?= eco
 #   7.7 ps in the flow's final report).
 # - Setup 10 ps in the incremental rounds: that round kept 1.4 ps of its 10; with 5 ps, the second round's
 #   reroute slowed one repaired path by 39 ps.
-# - The top's first round reroutes every net (its incremental reroute stops on DRT-1231) with 15 and 10 ps
+# - The top's first round reroutes every net (its incremental reroute stops on DRT-1231) with 15 and 12 ps
 #   (flow/epd_top/config.mk); in release 1.0 it left one endpoint 13.5 ps short, for the next round.
 # - The engine's rounds keep its flow's margins (10 ps setup, 15 ps hold, flow/common.mk), which also cover
 #   the 4 to 6 ps by which hold inside a block reads worse in flat timing than alone.
@@ -294,7 +294,9 @@ ECO_ROUNDS_epd_engine ?= $(ECO_VARIANT) $(ECO_VARIANT)2
 #   It is a link to its source when that source passes sign-off's electrical check, since it then has no
 #   pin to promote. It follows the first round directly because that round's slew repair leaves such nets
 #   as they were: in the thirteenth pass, round eco kept the two tone-register nets of 130 um on M2 (362 ps
-#   at SS) with their driver and wiring unchanged, and the incremental rounds run the same repair.
+#   at SS) with their driver and wiring unchanged, and the incremental rounds run the same repair. The
+#   top's ECO now also buffers such nets at the middle (ECO_SPLIT_BUFFER, flow/epd_top/config.mk), so this
+#   round serves the nets that the split leaves: those that a port drives, or of more than three loads.
 #   The rounds after it are incremental rounds for what the promotion's reroute leaves.
 ECO_ROUNDS_epd_top ?= $(ECO_VARIANT) $(ECO_VARIANT)2 $(ECO_VARIANT)3 $(ECO_VARIANT)4 $(ECO_VARIANT)5 $(ECO_VARIANT)6
 ECO_ONLY_FOR_epd_top_$(ECO_VARIANT)2 ?= electrical

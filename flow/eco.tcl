@@ -121,6 +121,21 @@ if {[llength $hold_back]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Long nets that the repair leaves over the limit on sign-off's parasitics get a buffer at the middle
+# (split_slew_nets, flow/lib.tcl). The repair finds a miss on extracted parasitics but times its own
+# buffering on estimated wires (EST-0027), on which a long net on one resistive layer passes: in round
+# eco of the thirteenth pass it left u_router.tone_data[43] and [32], 132 and 135 um on M2 (46 ohm/um),
+# at 362 and 344 ps against 320, with their driver and wiring as they were.
+if {[info exists ::env(ECO_SPLIT_BUFFER)] && $::env(ECO_SPLIT_BUFFER) ne ""} {
+  set split [split_slew_nets $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_MIN_LENGTH) \
+    $::env(ECO_SPLIT_MAX_LOADS)]
+  puts "eco: [llength $split] long nets over the slew limit split"
+  # The setup repair's unbuffer move would take them out again on estimated wires.
+  foreach inst $split {
+    set_dont_touch [$inst getName]
+  }
+}
+
 set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 # A round may leave moves out of the setup repair (ECO_SETUP_SEQUENCE, the repair's -sequence).
 set sequence "unbuffer,sizeup,swap,buffer"
@@ -131,6 +146,11 @@ repair_timing -setup -setup_margin $margin -sequence $sequence
 # A level may give the ECO a hold margin of its own (ECO_HOLD_MARGIN), else the flow's.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists split]} {
+  foreach inst $split {
+    unset_dont_touch [$inst getName]
+  }
+}
 detailed_placement
 check_placement
 
@@ -186,10 +206,7 @@ if {[info exists ::env(ECO_RETRY_PINS)] && [file readable $::env(ECO_RETRY_PINS)
   close $handle
 }
 foreach pin $retry_pins {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-  }
+  set iterm [find_iterm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 985 "no net on pin $pin named in $::env(ECO_RETRY_PINS)"
   }

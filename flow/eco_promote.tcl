@@ -48,33 +48,13 @@ close $handle
 if {![regexp -line {^Pin\s+Limit\s+Slew\s+Slack} $text]} {
   utl::error FLW 972 "$::env(ECO_SLEW_REPORT) holds no slew table"
 }
-set pins {}
-foreach line [split $text "\n"] {
-  if {![string match *VIOLATED* $line]} {
-    continue
-  }
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} [string trim $line] - pin]} {
-    utl::error FLW 973 "unparsed line in $::env(ECO_SLEW_REPORT): $line"
-  }
-  if {$pin ni $pins} {
-    lappend pins $pin
-  }
-}
+set pins [slew_violator_pins $text $::env(ECO_SLEW_REPORT)]
 
 # Each pin's net; a top-level pin of a block instance (u_engine3/tone_data[11]) is an instance pin too.
-# The report writes names as sign-off reads them, and the database keeps the brackets of a register's
-# name escaped (u_router.tone_data\[43\]$_DFFE_PP_), so each pin is looked up in all three spellings.
+# The report writes names as sign-off reads them (find_iterm, flow/lib.tcl).
 set nets {}
 foreach pin $pins {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-  }
-  if {$iterm eq "NULL"} {
-    set slash [string last / $pin]
-    set escaped [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
-    set iterm [$block findITerm $escaped[string range $pin $slash end]]
-  }
+  set iterm [find_iterm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 974 "no net on pin $pin of $::env(ECO_SLEW_REPORT)"
   }

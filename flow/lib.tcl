@@ -330,6 +330,130 @@ proc add_clock_buffer {name master_name x y in_net} {
   return $out
 }
 
+# Pins over the slew limit in a slew report of OpenSTA's (report_check_types -max_slew -violators, or
+# sign-off's max_slew.rpt): each line of its tables that is over ends in "(VIOLATED)". A line that holds
+# that word but does not parse stops the caller; SOURCE names the text in the error.
+proc slew_violator_pins {text source} {
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} [string trim $line] - pin]} {
+      utl::error FLW 973 "unparsed line in $source: $line"
+    }
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The instance pin of a name that sign-off or a tool wrote, or NULL. The database keeps the brackets of
+# a register's name escaped (u_router.tone_data\[43\]$_DFFE_PP_), so the name is looked up as given,
+# without its backslashes, and with the brackets of its instance part escaped.
+proc find_iterm {pin} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+  }
+  set slash [string last / $pin]
+  if {$iterm eq "NULL" && $slash > 0} {
+    set escaped [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [$block findITerm $escaped[string range $pin $slash end]]
+  }
+  return $iterm
+}
+
+# A buffer of MASTER at the middle of a long signal net that OpenSTA's slew check (on the parasitics
+# loaded) reads over the limit: between the driver and its farthest load, driving every load. A net
+# whose farthest load is nearer than MIN_LENGTH um, or with more than MAX_LOADS loads, is a matter of
+# drive or fanout, which the repair handles; nets that a port drives or that reach a clock pin stay as
+# they are. Returns the new instances. The buffer is placed but not legal: the caller runs detailed
+# placement.
+proc split_slew_nets {master_name min_length max_loads} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 954 "no master $master_name"
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach pin [slew_violator_pins $text "report_check_types -max_slew"] {
+    set iterm [find_iterm $pin]
+    if {$iterm eq "NULL"} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 955 "slew violator $pin is neither an instance pin nor a port"
+      }
+      set net [$bterm getNet]
+    } else {
+      set net [$iterm getNet]
+    }
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set added {}
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0 || $clocked || [$net getSigType] ne "SIGNAL"} {
+      puts "split: $name left as it is (a port or a clock pin on it)"
+      continue
+    }
+    lassign [iterm_xy $driver] dx dy
+    set far {}
+    set length -1
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lappend loads $iterm
+      lassign [iterm_xy $iterm] lx ly
+      set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+      if {$distance > $length} {
+        set length $distance
+        set far [list $lx $ly]
+      }
+    }
+    if {$length < $min_length || [llength $loads] > $max_loads} {
+      puts [format "split: %s left as it is (fanout %d, the farthest load %.1f um from its driver)" $name \
+        [llength $loads] $length]
+      continue
+    }
+    set index 0
+    while {[$block findInst eco_split_$index] ne "NULL" || [$block findNet eco_split_${index}_net] ne "NULL"} {
+      incr index
+    }
+    set inst [odb::dbInst_create $block $master eco_split_$index]
+    set x [expr {($dx + [lindex $far 0]) / 2.0}]
+    set y [expr {($dy + [lindex $far 1]) / 2.0}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set out [odb::dbNet_create $block eco_split_${index}_net]
+    foreach load $loads {
+      $load disconnect
+      $load connect $out
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    lappend added $inst
+    puts [format "split: %s, %d loads up to %.1f um from %s, buffered by %s at %.1f %.1f" $name [llength $loads] \
+      $length [[$driver getInst] getName] [$inst getName] $x $y]
+  }
+  return $added
+}
+
 # Location (um) of an instance pin
 proc iterm_xy {iterm} {
   lassign [$iterm getAvgXY] found x y

@@ -75,5 +75,13 @@ export ECO_REPAIR_HOLD_BACK = */BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*
 # Margins of the ECO's repair. At 10 ps of setup and 5 of hold (run t6e) sign-off still read
 # -1.7 ps of setup and -0.2 ps of hold at FF, and flat timing -5.4 ps of hold out of an engine:
 # sign-off's paths came out 12 ps and 5 ps worse than the ECO's own estimate.
+# At 15 and 10 (round eco of the thirteenth pass), sign-off read +11.5 ps of setup and +0.7 ps of hold:
+# the reroute of every net took up to 9.3 ps from the repaired hold paths, so hold keeps 12.
 export ECO_SETUP_MARGIN ?= 15
-export ECO_HOLD_MARGIN ?= 10
+export ECO_HOLD_MARGIN ?= 12
+# Long nets that the ECO's slew repair leaves over the limit get a buffer at the middle (flow/eco.tcl):
+# nets of up to three loads whose farthest load is 40 um or more from the driver. The tone-register nets
+# that round eco of the thirteenth pass left were one-load nets of 132 and 135 um on M2 driven by a BUFx5.
+export ECO_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_SPLIT_MIN_LENGTH = 40
+export ECO_SPLIT_MAX_LOADS = 3
