@@ -321,9 +321,17 @@ Timing ECO
 ``make eco-LEVEL FLOW_VARIANT=new ECO_FROM=routed`` (``flow/eco.tcl``)
 repairs a routed run on sign-off's extracted parasitics: slew and
 capacitance first, then setup with a margin of ``ECO_SETUP_MARGIN`` and hold
-with ``ECO_HOLD_MARGIN`` (the top takes 15 ps and 10 ps, since at 10 ps and
-5 ps run t6e's sign-off still read -1.7 ps of setup and -0.2 ps of hold),
-re-places only the new and changed cells, and reroutes incrementally. The
+with ``ECO_HOLD_MARGIN`` (the top's first round takes 15 ps and 12 ps: at
+10 ps and 5 ps run t6e's sign-off still read -1.7 ps of setup and -0.2 ps
+of hold, and at 15 ps and 10 ps the thirteenth pass's round eco read
++0.7 ps of hold), re-places only the new and changed cells, and reroutes
+incrementally. The slew repair reads sign-off's parasitics to find a miss
+but times its own buffering on estimated wires, on which a long net on one
+resistive layer passes (EST-0027). So a net that is still over the limit
+after it, with at most ``ECO_SPLIT_MAX_LOADS`` loads and its farthest load
+``ECO_SPLIT_MIN_LENGTH`` um or more from the driver, gets a buffer
+(``ECO_SPLIT_BUFFER``) halfway between the driver and that load; the top
+sets three loads, 40 um and a BUFx4, and the engine sets none. The
 nets rerouted are those of every new, resized or moved cell and, besides,
 those of each unchanged cell that abuts one in its row or in the rows just
 above and below (within 0.3 um, clock nets aside): the router stopped with
@@ -343,10 +351,14 @@ equalled sign-off's.
 
 A level may take several rounds (``ECO_ROUNDS_<level>`` in the Makefile),
 each on sign-off's parasitics of the one before. The top's second round
-(``eco2``) repairs what the first left with 5 ps of setup margin and 6 ps
-of hold margin, the latter for the paths out of the engines that flat
-timing reads about 5 ps worse than the engine views, and reroutes only the
-nets near its few changes.
+(``eco2``, ``flow/eco_promote.tcl``) moves no cell: it reroutes each
+two-pin net behind a pin that sign-off's electrical check reads over the
+slew limit on M6 and M7, and every other net on its kept guides; it is a
+link to its source when that check passes. The rounds after it
+(``eco3`` to ``eco6``) repair what is left with 10 ps of setup margin and
+6 ps of hold margin, the latter for the paths out of the engines that flat
+timing reads about 5 ps worse than the engine views, and reroute only the
+nets near their few changes.
 
 Clock leaves are also mended ahead of the repair (``flow/epd_top/eco_pre.tcl``):
 a leaf driver more than 30 um from its nearest register moves to its

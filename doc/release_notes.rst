@@ -49,6 +49,10 @@ What changes
   escaped name that the database keeps.
 - The top's ECO makes an ICGx4 of a smaller clock gate whose registers span
   more than 20 um (Floorplan, Clock trees).
+- The top's ECO puts a buffer halfway along each net of up to three loads
+  and 40 um or more that is still over the slew limit after its slew
+  repair, and its first round keeps 12 ps of hold margin (Floorplan, Timing
+  ECO).
 
 How it is built
 ~~~~~~~~~~~~~~~
