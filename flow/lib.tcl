@@ -330,6 +330,22 @@ proc add_clock_buffer {name master_name x y in_net} {
   return $out
 }
 
+# Name of the macro or hardened block whose outline holds the point x y (um), or ""
+proc macro_at {x y} {
+  set px [ord::microns_to_dbu $x]
+  set py [ord::microns_to_dbu $y]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
 # Pins over the slew limit in a slew report of OpenSTA's (report_check_types -max_slew -violators, or
 # sign-off's max_slew.rpt): each line of its tables that is over ends in "(VIOLATED)". A line that holds
 # that word but does not parse stops the caller; SOURCE names the text in the error.
@@ -369,9 +385,9 @@ proc find_iterm {pin} {
 # A buffer of MASTER at the middle of a long signal net that OpenSTA's slew check (on the parasitics
 # loaded) reads over the limit: between the driver and its farthest load, driving every load. A net
 # whose farthest load is nearer than MIN_LENGTH um, or with more than MAX_LOADS loads, is a matter of
-# drive or fanout, which the repair handles; nets that a port drives or that reach a clock pin stay as
-# they are. Returns the new instances. The buffer is placed but not legal: the caller runs detailed
-# placement.
+# drive or fanout, which the repair handles; nets that a port drives or that reach a clock pin, and
+# nets whose middle lies inside a macro or hardened block, where no cell can stand, stay as they are.
+# Returns the new instances. The buffer is placed but not legal: the caller runs detailed placement.
 proc split_slew_nets {master_name min_length max_loads} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -431,13 +447,18 @@ proc split_slew_nets {master_name min_length max_loads} {
         [llength $loads] $length]
       continue
     }
+    set x [expr {($dx + [lindex $far 0]) / 2.0}]
+    set y [expr {($dy + [lindex $far 1]) / 2.0}]
+    set inside [macro_at $x $y]
+    if {$inside ne ""} {
+      puts [format "split: %s left as it is (its middle %.1f %.1f is inside %s)" $name $x $y $inside]
+      continue
+    }
     set index 0
     while {[$block findInst eco_split_$index] ne "NULL" || [$block findNet eco_split_${index}_net] ne "NULL"} {
       incr index
     }
     set inst [odb::dbInst_create $block $master eco_split_$index]
-    set x [expr {($dx + [lindex $far 0]) / 2.0}]
-    set y [expr {($dy + [lindex $far 1]) / 2.0}]
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
     set out [odb::dbNet_create $block eco_split_${index}_net]
