@@ -2,6 +2,10 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# Threads of each level's flow runs. A run repeats exactly only at the same count; the records give the
+# count of each run (the engine's at 8 threads, the top's from the fourteenth pass on at 14).
+NUM_CORES_epd_engine ?= $(NUM_CORES)
+NUM_CORES_epd_top ?= $(NUM_CORES)
 FLOW_VARIANT ?= main
 # The engine run whose views the top takes
 ENGINE_VARIANT ?= $(FLOW_VARIANT)
@@ -80,7 +84,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	ENGINE_VARIANT=$(ENGINE_VARIANT) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(NUM_CORES_$(1)) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 results = $(CURDIR)/build/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
@@ -220,7 +224,7 @@ check-floorplan-%: $(CELL_LIST)
 	# An ECO variant holds no floorplan database: the check takes that of the routed run its rounds began from.
 	variant=$(FLOW_VARIANT); while [ -f build/$*/results/asap7/$*/$$variant/eco_from ]; do \
 		variant=$$(cat build/$*/results/asap7/$*/$$variant/eco_from); done; \
-	openroad -python -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.py \
+	openroad -python -exit -no_splash -threads $(NUM_CORES_$*) scripts/check_floorplan.py \
 		--level $* \
 		--odb $(call results,$*)/$(CHECK_STAGE).odb \
 		--floorplan build/$*/results/asap7/$*/$$variant/2_floorplan.odb \
