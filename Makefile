@@ -145,7 +145,10 @@ ENGINE_VIEWS = $(ENGINE_RESULTS)/epd_engine.lef $(foreach corner,$(ABSTRACT_CORN
 abstract: abstract-epd_engine
 abstract-epd_engine:
 	# An ECO variant holds only its final database, which the ECO wrote: ORFS would rebuild it from synthesis.
-	if [ ! -f $(ENGINE_RESULTS)/eco_from ]; then \
+	# A round that is a link to its source (make signoff) has no logs of its own: ORFS would run the final
+	# report again under the round's name and write a new GDS, whose bytes no engine sign-off has read (the
+	# top's levels check failed so in the fourteenth pass).
+	if [ ! -L $(ENGINE_RESULTS) ] && [ ! -f $(ENGINE_RESULTS)/eco_from ]; then \
 		$(MAKE) --no-print-directory $(abstract_needs_$(ABSTRACT_STAGE))-epd_engine FLOW_VARIANT=$(ENGINE_VARIANT) ABSTRACT_STAGE=$(ABSTRACT_STAGE); fi
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ENGINE_VARIANT) ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(ENGINE_VIEWS)
 
@@ -219,7 +222,8 @@ eco-%: $(CELL_LIST)
 CHECK_STAGE ?= 3_place
 
 check-floorplan-%: $(CELL_LIST)
-	@if [ -f $(call results,$*)/eco_from ]; then $(call orfs,$*) vars; \
+	@# ORFS would run a linked round's final report again under its name (see abstract-epd_engine).
+	@if [ -L $(call results,$*) ] || [ -f $(call results,$*)/eco_from ]; then $(call orfs,$*) vars; \
 	else $(call orfs,$*) $(call results,$*)/$(CHECK_STAGE).odb vars; fi
 	# An ECO variant holds no floorplan database: the check takes that of the routed run its rounds began from.
 	variant=$(FLOW_VARIANT); while [ -f build/$*/results/asap7/$*/$$variant/eco_from ]; do \

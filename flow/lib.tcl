@@ -469,7 +469,7 @@ proc split_slew_nets {master_name min_length max_loads} {
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $out
     lappend added $inst
-    puts [format "split: %s, %d loads up to %.1f um from %s, buffered by %s at %.1f %.1f" $name [llength $loads] \
+    puts [format "split: %s, fanout %d, the farthest load %.1f um from %s, buffered by %s at %.1f %.1f" $name [llength $loads] \
       $length [[$driver getInst] getName] [$inst getName] $x $y]
   }
   return $added
