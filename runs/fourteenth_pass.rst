@@ -115,3 +115,20 @@ GDS as it now is (``signoff run signoff/epd_engine.toml -D variant=eco2
 ``make signoff NUM_CORES=8 NUM_CORES_epd_top=14`` again, which skips the
 engine by its stamp and the top's rounds, as they stand, and runs the
 top's whole sign-off.
+
+The second whole run (``--record``) passed::
+
+   SIGNOFF PASS epd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: bench_subframe_latency_ns=26688 synth_cells=48584 die_area_um2=2.129e+05 core_area_um2=2.0833e+05 cell_area_um2=8179 wire_length_um=5.5569e+05 power_mw=161.36 period_ns=1.1111 setup_slack_ns=0.003403 hold_slack_ns=0.000922 timed_endpoints=40236 exceptions=14 excepted_endpoints=552 max_delays_ns=11.111
+
+Its figures, from ``build/signoff/epd_top/report.json``: setup +3.4 ps at
+SS, hold +0.9 ps at FF, +5.7 ps at TT and +12.8 ps at SS; register clock
+pins at most 39.7 ps at TT; IR drop 1.385% on VSS and 1.343% on VDD
+(limit 2%), both at ``u_engine3``; power 161.4 mW at TT on the workload
+test, of which macros 147.0 mW (an estimate: the SRAM Liberty is typical
+only, and each engine counts with its own run's power); 0 DRC markers of
+the deck's 258 rules; 48,584 synthesized cells, 55,126 placed, 248,024
+on both levels; die 212,900.7 um2; line coverage 99.96%, branch 99.62%,
+mutants 90% caught. The failing first run had given 28.05 mW of power:
+with its levels check failed, it counted no engine's power.
+``runs/signoff.csv`` holds the second run's figures.

@@ -13,16 +13,16 @@ epd_engine,synth_cells,53474
 epd_engine,timed_endpoints,30586
 epd_engine,wire_length_um,329569
 epd_top,bench_subframe_latency_ns,26688
-epd_top,cell_area_um2,8282.68
+epd_top,cell_area_um2,8179.03
 epd_top,core_area_um2,208328
 epd_top,die_area_um2,212901
 epd_top,excepted_endpoints,552
 epd_top,exceptions,14
-epd_top,hold_slack_ns,0.009234
+epd_top,hold_slack_ns,0.000922
 epd_top,max_delays_ns,11.1111
 epd_top,period_ns,1.1111
-epd_top,power_mw,161.851
-epd_top,setup_slack_ns,0.001371
-epd_top,synth_cells,49366
-epd_top,timed_endpoints,40246
-epd_top,wire_length_um,562837
+epd_top,power_mw,161.358
+epd_top,setup_slack_ns,0.003403
+epd_top,synth_cells,48584
+epd_top,timed_endpoints,40236
+epd_top,wire_length_um,555689
