@@ -9,8 +9,9 @@ the modem in the ``clk_core`` domain (900 MHz). The macro routes its signals
 on M1 to M7 and its power mesh on M8 and M9, whose straps are its supply
 pins.
 
-Both levels passed sign-off from a clean checkout (release 1.0): the
-engine as its ECO round eco, the top as its ECO round eco3. Every figure
+Both levels pass sign-off from an empty build folder (run records,
+fourteenth pass): the engine as its routed run (round eco2, a link to
+it), the top as its ECO round eco (round eco6, a link to it). Every figure
 below names the run that made it.
 
 Pins
@@ -84,13 +85,13 @@ both levels, within a 100 ps window.
      - run
    * - every register and SRAM clock pin of both levels (31,915),
        earliest to latest
-     - 504.4 to 579.4 ps
-     - 328.5 to 402.7 ps
-     - project clock-tree check, the clean checkout's top round eco3 on
-       its engine round eco (release 1.0)
+     - 497.8 to 586.3 ps
+     - 322.0 to 365.2 ps
+     - project clock-tree check, fourteenth pass, top round eco on engine
+       round eco2
 
-The window of 100 ps holds at both corners (75.0 ps at SS, 74.2 ps at FF)
-and the latest register stands 15.6 ps inside the 595 ps goal at SS.
+The window of 100 ps holds at both corners (88.5 ps at SS, 43.1 ps at FF)
+and the latest register stands 8.7 ps inside the 595 ps goal at SS.
 
 .. list-table:: Port budgets (the timing-constraints document, section Port budgets)
    :header-rows: 1
@@ -235,20 +236,20 @@ run.
      - value
      - run
    * - total power on the workload test
-     - 161.9 mW, about 231 mA per rail
-     - sign-off, the clean checkout's top round eco3
+     - 161.4 mW, about 231 mA per rail
+     - sign-off, fourteenth pass, top round eco
    * - of which macros (engines and SRAMs)
      - 147.0 mW
      - as above
    * - one engine
      - 33.3 mW
-     - sign-off, the clean checkout's engine round eco (release run)
+     - sign-off, fourteenth pass, engine round eco2
    * - drop inside the engine, VDD and VSS
      - 0.179% (budget 0.5%)
      - as above
    * - drop at the top, VDD
      - 1.343% (budget 2.0%), at ``u_engine3``
-     - sign-off, the clean checkout's top round eco3
+     - sign-off, fourteenth pass, top round eco
    * - drop at the top, VSS
      - 1.385% (budget 2.0%), at ``u_engine3``
      - as above

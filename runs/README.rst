@@ -696,6 +696,28 @@ corner).
      - 0
      - 48,591
      - 8,405
+   * - fourteenth main
+     - top
+     - a91b92b, empty build folder, 14 threads
+     - finish, sign-off timing, clocks and electrical (FAIL)
+     - -5.1 (sign-off)
+     - -0.010
+     - -14.7 ps FF (sign-off)
+     - 0
+     - 0
+     - 48,591
+     - 8,238
+   * - fourteenth eco
+     - top
+     - a91b92b, ECO with long nets split (dd52a25)
+     - ECO round eco, whole sign-off (SIGNOFF PASS, 29 checks)
+     - +3.4 (sign-off)
+     - 0
+     - +0.9 ps FF (sign-off)
+     - 0
+     - 0
+     - 48,591
+     - 8,438
 
 The records:
 
@@ -745,3 +767,5 @@ The records:
   probe, probeB and twelfth main).
 - ``thirteenth_pass.rst``: the top's new layout built again from an empty
   build folder, the layers of its slew nets, and its ECO rounds.
+- ``fourteenth_pass.rst``: the top's new layout with long nets split in
+  its ECO, at 14 threads; its first round signs off.

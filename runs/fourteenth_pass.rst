@@ -82,9 +82,14 @@ Detailed route of the round ended with 0 violations (about 45 minutes at
 - Hold +0.9 ps at FF (``s_tone_tdata[1]`` to ``u_capture.port_data[1]``),
   +5.7 ps at TT, +12.8 ps at SS.
 - Slew: 0 pins over; the worst is ``u_router.tone_data[47]/D`` at
-  315.3 ps at SS (limit 320), another of the tone-register nets along the
-  engine row's top edge, which the split did not touch since it was not
-  over the limit.
+  315.3 ps at SS (limit 320), a one-load net from a BUFx5 at (155.2,
+  232.3) with 125.5 um on M2 and 5.4 um on M3, read from round eco's
+  ``6_final.odb`` (a scratch script summing each net's wire per layer). It
+  was under the limit in main's sign-off (whose 8 lines over name
+  ``tone_data[43]``, ``[32]``, ``[50]``, ``[80]``, ``[19]``, ``[87]`` and
+  ``cfg_loading[60]``), so the ECO did not touch it. The two split
+  nets' loads are now driven from their middle over 66.9 um (M4) and
+  67.8 um (M4).
 - Register clock pins: worst 39.7 ps at TT (limit 60); the two pins of
   the upsized gate are no longer the worst.
 
@@ -132,3 +137,43 @@ on both levels; die 212,900.7 um2; line coverage 99.96%, branch 99.62%,
 mutants 90% caught. The failing first run had given 28.05 mW of power:
 with its levels check failed, it counted no engine's power.
 ``runs/signoff.csv`` holds the second run's figures.
+
+A release run of the same round, ``signoff run signoff/epd_top.toml -D
+variant=eco6 -D engine_variant=eco2 --release --out
+build/signoff/epd_top-release``, passed::
+
+   SIGNOFF PASS epd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Own checks
+----------
+
+``make signoff`` then runs the project's own checks on sign-off's
+netlists and parasitics. The flat timing and clock-tree checks were also
+run beside the chain, into a folder of their own (``make -j3 flat-timing
+clock-tree CHECKS_DIR=build/checks-early``), with these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - X check (``make xcheck``)
+     - PASS at both levels
+   * - scan shift
+     - PASS: engine 4 chains, 5,772 flops; top 20 chains, 32,568 flops
+       (with the engine's sign-off netlist)
+   * - flat timing, func
+     - SS: setup +3.4 ps, hold +19.5 ps; FF: setup +300.7 ps, hold
+       +0.9 ps; no slew or capacitance violation; PASS
+   * - flat timing, shift
+     - SS: setup +6,184.5 ps, hold +19.5 ps; FF: setup +6,492.1 ps, hold
+       +0.9 ps; PASS
+   * - clock tree, SS
+     - 31,915 ``clk_core`` registers (23,104 in the engines), 497.8 to
+       586.3 ps, skew 88.5 ps (limits 595 and 100); PASS
+   * - clock tree, FF
+     - 322.0 to 365.2 ps, skew 43.1 ps; PASS
+
+At SS flat hold (+19.5 ps) reads better than sign-off's (+12.8 ps, from
+``scan_in[4]`` to ``u_engine0/scan_in[0]``, where the engine view's check
+arc ends the path); setup at SS and hold at FF equal sign-off's.
