@@ -49,6 +49,10 @@ What changes
   escaped name that the database keeps.
 - The top's ECO makes an ICGx4 of a smaller clock gate whose registers span
   more than 20 um (Floorplan, Clock trees).
+- ``make signoff`` no longer writes a linked engine round's GDS again after
+  its sign-off (the engine views and the floorplan check take such a round
+  as it stands), and each level's flow runs take their own thread count
+  (``NUM_CORES_<level>``).
 - The top's ECO puts a buffer halfway along each net of up to three loads
   and 40 um or more that is still over the slew limit after its slew
   repair, and its first round keeps 12 ps of hold margin (Floorplan, Timing
@@ -57,14 +61,17 @@ What changes
 How it is built
 ~~~~~~~~~~~~~~~
 
-The top's RTL changed at da6fe8f, so the chain below, which was built on
-the RTL before it, does not give the release, and its databases were not
-kept. A new ``make signoff NUM_CORES=8`` from an empty build folder started
-on 2026-12-26 (run records, twelfth pass), and again on a new machine on
-2026-12-26 at ee7fadb (thirteenth pass). In that run round eco was built
-with the round list of df6ecba; the commit that follows it makes the
-promotion the second round and adds the clock gate rule, and the rounds
-from eco2 on are built with it.
+The top's RTL changed at da6fe8f, so the chain of the tenth and eleventh
+passes below, which was built on the RTL before it, does not give the
+release, and its databases were not kept. The release is built by ``make
+signoff NUM_CORES=8 NUM_CORES_epd_top=14`` from an empty build folder
+(run records, fourteenth pass, started 2026-12-27 at dd52a25 with the
+engine alone at 8 threads, then at a91b92b): the engine's routed run
+passed its whole sign-off (SIGNOFF PASS, 28 checks), and the top's first
+ECO round passed its whole sign-off (SIGNOFF PASS, 29 checks; under
+``--release`` 30), with the engine's whole sign-off run again after
+5d47d0a on the GDS that the top contains. Rounds eco2 to eco6 of the top
+and both engine rounds are links to their sources.
 
 The chain of the tenth and eleventh passes was one ``make signoff
 NUM_CORES=8`` in a fresh clone with an empty build folder, started

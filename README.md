@@ -195,5 +195,8 @@ sign-off run read, and a step is skipped only while its database is
 unchanged. The last round's sign-off runs with `--record`, so its figures
 are the ones that `runs/signoff.csv` holds afterwards.
 `FLOW_VARIANT` names the build folder of a run and `ENGINE_VARIANT` the
-engine run that the top takes. The model's cases are rebuilt with
+engine run that the top takes. `NUM_CORES_<level>` sets the threads of a
+level's flow runs (`NUM_CORES` by default); a run repeats exactly only at
+the same count, and the signed-off run took `NUM_CORES=8
+NUM_CORES_epd_top=14`. The model's cases are rebuilt with
 `python3 tests/gen_cases.py`.
