@@ -57,7 +57,7 @@ eco6 (a link to round eco; synthesis of the committed RTL, 48,584 cells).
 | candidate reporting latency | 40 us | 26.7 us | top bench, fourteenth pass sign-off |
 | engine slot, two pairs | 1,846 cycles (N_RB = 6) | 1,548 cycles | engine bench |
 | factorization | 48 cycles | 34 cycles, asserted on every factorization | engine bench |
-| unapproved cells, SLVT share | 0, 28% per level | running when this commit landed; release 1.0: 0 on 16 netlists | `make cells-report`, fourteenth pass (`runs/cell_list_report.txt`) |
+| unapproved cells, SLVT share | 0, 28% per level | 0 on 26 netlists (a linked round counts under each name); SLVT 3.5% in the routed engine, 0.4% in the top's round eco | `make cells-report`, fourteenth pass (`runs/cell_list_report.txt`) |
 | top die area | 212,700 to 213,100 um2 | 212,900.7 um2 | fourteenth pass, top round eco |
 | engine die area | 24,890 to 24,940 um2 | 24,914 um2 | fourteenth pass, engine round eco2 |
 
