@@ -177,3 +177,15 @@ clock-tree CHECKS_DIR=build/checks-early``), with these results:
 At SS flat hold (+19.5 ps) reads better than sign-off's (+12.8 ps, from
 ``scan_in[4]`` to ``u_engine0/scan_in[0]``, where the engine view's check
 arc ends the path); setup at SS and hold at FF equal sign-off's.
+
+The chain's own run of these checks (``make own-checks``, in
+``build/checks``) gave the same lines, and then:
+
+- cell-list report: 26 netlists PASS (a linked round counts under each
+  of its names), 0 unapproved instances, SLVT 3.5% in the routed engine
+  and 0.4% in the top's round eco (``runs/cell_list_report.txt``);
+- floorplan check on the final databases: engine 18,372 passed, 0
+  missed; top 29,799 passed, 0 missed.
+
+The engine's ``6_final.gds`` kept the bytes that its sign-off read (still
+written at 10:09) through the views and floorplan steps.
