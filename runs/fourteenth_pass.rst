@@ -189,3 +189,27 @@ The chain's own run of these checks (``make own-checks``, in
 
 The engine's ``6_final.gds`` kept the bytes that its sign-off read (still
 written at 10:09) through the views and floorplan steps.
+
+Views
+-----
+
+``make views`` (run by ``make signoff`` after the own checks) wrote the
+hand-off views of engine round eco2 and top round eco6 (``VIEWS PASS: 23
+files``) and compared the engine views with flat timing on every engine
+port path of the top (``build/checks/views_vs_flat/report.txt``)::
+
+   check       ports   median     best    worst  over  worst port (views, flat)
+   setup SS      952     -0.8    -28.3      0.9     0  u_engine1/llr_data[15] output (837.9, 836.9)
+   hold FF       952     -0.5    -30.2      3.4     2  u_engine1/rst_core_n input (134.1, 130.7)
+   views_vs_flat: hold FF: u_engine0/rst_core_n (input) reads 3.4 ps better on the views (146.0 ps) than flat (142.6 ps)
+   views_vs_flat: hold FF: u_engine1/rst_core_n (input) reads 3.4 ps better on the views (134.1 ps) than flat (130.7 ps)
+   VIEWS VS FLAT FAIL (bound 2.0 ps, setup at SS, hold at FF)
+
+This is the miss that release 1.0's top showed on ``u_engine1/rst_core_n``
+(3.1 ps), now on two engines; it stays a listed miss, its cause not
+found, with over 130 ps of hold slack on both paths. So ``make signoff``
+ended with an error in its last step, after the sign-off and the own
+checks had passed.
+
+CI (``.ci/run`` in a fresh clone of c31c0f6 with an empty HOME,
+``NUM_CORES=4``, beside the engine's run) passed (``CI_RC=0``, 27 min).

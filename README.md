@@ -107,7 +107,14 @@ Open:
 - The tree stage sizes the clock gates it splits off by register count
   only; the ECO's rule (an ICGx4 for a gate whose registers span over
   20 um) mended the one case seen (`_84414__clone_1`, 41.7 um).
-- The engine views against flat timing (`make views`) were running when this commit landed. On release 1.0's top the corrected views were within 2 ps on 951 of 952 engine port paths; hold into `u_engine1/rst_core_n` read 3.1 ps better on the views than flat (143.5 ps of slack), cause not found (runs/ninth_pass.rst).
+- Engine views against flat timing fail their 2 ps bound on two of 952
+  engine port paths (`make views`, fourteenth pass; a listed miss): hold at
+  FF into `u_engine0/rst_core_n` and `u_engine1/rst_core_n` reads 3.4 ps
+  better on the views (146.0 and 134.1 ps of slack) than flat (142.6 and
+  130.7 ps). Release 1.0's top showed the same on `u_engine1/rst_core_n`
+  (3.1 ps); the cause is not found (runs/ninth_pass.rst). Every other port
+  path is within the bound (setup at SS at most 0.9 ps better on the
+  views), and the hand-off views' manifest passes (23 files).
 - The top's own hand-off views are still the tool's model without the
   engine views' corrections (doc/integration.rst).
 
