@@ -261,12 +261,14 @@ Views
 ``build/views/<level>/`` and writes ``build/views/manifest.txt``, which gives
 each file's kind, size and SHA-256, the flow runs and the git commit, and
 fails when a view is missing or when sign-off's last run of a level was not
-of the runs named. Release 1.0's views come from the clean checkout's
-engine round eco and top round eco3, both signed off: 23 files, manifest
-PASS. Read as integration would read them (OpenSTA: the top's netlist,
-SPEF and functional SDC and the engine's Liberty model, all from the
-views, with the kit's cell and SRAM Liberty), the top gives setup +1.4 ps
-at SS and hold +9.2 ps at FF, the figures of its sign-off. The kit has one
+of the runs named. The views of the fourteenth pass come from engine
+round eco2 and top round eco6 (a link to eco), both signed off: 23 files,
+manifest PASS (run records, fourteenth pass). Read as integration would
+read them (OpenSTA: the top's netlist, SPEF and functional SDC and the
+engine's Liberty model, all from the views, with the kit's cell and SRAM
+Liberty), release 1.0's views gave the figures of that top's sign-off
+(setup +1.4 ps at SS, hold +9.2 ps at FF); that read-back was not run on
+the fourteenth pass's views. The kit has one
 set of extraction rules, which sign-off takes for every corner, so a
 level's three SPEF files are the same extraction.
 
@@ -319,7 +321,11 @@ port path more than 2 ps better than flat timing of both levels:
 
 ``make views`` ends with that comparison (``make views-vs-flat``), for setup
 at SS and hold at FF over every engine port path of the top, and fails on a
-view more than 2 ps better than flat. The top's own models are still the
+view more than 2 ps better than flat. On the fourteenth pass it fails on
+two of 952 paths: hold at FF into ``u_engine0/rst_core_n`` and
+``u_engine1/rst_core_n`` reads 3.4 ps better on the views than flat, with
+over 130 ps of slack (run records, fourteenth pass; cause not found). The
+top's own models are still the
 tool's model alone: their clock-to-output arcs carry the late arrival only
 and their check arcs no derate, so they read hold on the block's outputs
 and both checks on its inputs better than the block's own timing. A modem
