@@ -22,8 +22,11 @@ the engine passed its whole `signoff run` (SIGNOFF PASS, 28 checks, no ECO
 round), the top's routed run missed sign-off by 5.1 ps of setup at SS,
 14.7 ps of hold at FF and 7 pins over the slew limit, and its first ECO
 round passed the whole `signoff run` (SIGNOFF PASS, 29 checks; setup
-+3.4 ps at SS, hold +0.9 ps at FF). The project's own checks pass on that run (`make own-checks`: X check, scan shift, flat timing and clock tree at SS and FF, cell-list report, floorplan check). The figures and the
-picture below are of that run.
++3.4 ps at SS, hold +0.9 ps at FF). The project's own checks pass on
+that run (`make own-checks`: X check, scan shift, flat timing and clock
+tree at SS and FF, cell-list report, floorplan check); the engine views
+against flat timing miss their bound on two paths, as in release 1.0
+(Open, below). The figures and the picture below are of that run.
 
 ![Routed top, ECO round eco: four engines in a row, the north strip, the east end and its three SRAMs](runs/epd_top_fourteenth_eco.png)
 
