@@ -211,5 +211,7 @@ found, with over 130 ps of hold slack on both paths. So ``make signoff``
 ended with an error in its last step, after the sign-off and the own
 checks had passed.
 
-CI (``.ci/run`` in a fresh clone of c31c0f6 with an empty HOME,
-``NUM_CORES=4``, beside the engine's run) passed (``CI_RC=0``, 27 min).
+CI (``.ci/run`` in a fresh clone with an empty HOME, ``NUM_CORES=4``)
+passed at c31c0f6 (``CI_RC=0``, 27 min, beside the engine's run) and at
+8be191d (``CI_RC=0``, 22 min), whose build inputs are those of the
+commits after it.
